@@ -60,7 +60,8 @@
       "+test=reset_cycles",
       "+test=config_writes",
       "+test=extremes",
-      "+test=line_of_sight"
+      "+test=line_of_sight",
+      "+test=skip_edge"
     ]
   },
   "spec": "doc/spec.rst",

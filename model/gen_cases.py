@@ -2,6 +2,7 @@
 
 import argparse
 import filecmp
+import itertools
 import os
 import shutil
 import sys
@@ -130,6 +131,71 @@ def small_rows_report(rng):
     return subbands
 
 
+def skip_margin(row_i, row_j, f):
+    """F2 * P - (C2 << 32) of two scaled complex rows; the pair is skipped when it is positive."""
+    c_re, c_im, n_i, n_j = m.correlate((row_i.real, row_i.imag), (row_j.real, row_j.imag))
+    test = m.skip_pair(c_re, c_im, n_i, n_j, f)
+    return f * f * test.p - (test.c2 << 32)
+
+
+def approach_threshold(row, other, f, skip):
+    """Step one element of row, then two at once, while the pair's margin moves nearer the skip threshold
+    of f on the chosen side (a margin of 0 rotates)."""
+    def distance(margin):
+        wrong = margin <= 0 if skip else margin > 0
+        return (wrong, abs(margin))
+
+    steps = [(k, unit * size) for k in range(16) for unit in (1, 1j) for size in (-1, 1)]
+    singles = [[step] for step in steps]
+    doubles = [[first, second] for first, second in itertools.combinations(steps, 2) if first[0] != second[0]]
+    best = distance(skip_margin(row, other, f))
+    for moves in (singles, doubles):
+        improved = True
+        while improved:
+            improved = False
+            for move in moves:
+                trial = row.copy()
+                for k, change in move:
+                    trial[k] += change
+                score = distance(skip_margin(trial, other, f))
+                if score < best:
+                    best, row, improved = score, trial, True
+    return row
+
+
+def threshold_rows(rng, f, amplitude=2000.0):
+    """A scaled 16-port row and two partners of it, one just rotated and one just skipped at fraction f,
+    which differ by a few units."""
+    other = np.round(amplitude * (rng.normal(size=16) + 1j * rng.normal(size=16)) / np.sqrt(2))
+    free = rng.normal(size=16) + 1j * rng.normal(size=16)
+    free -= np.vdot(other, free) / np.vdot(other, other) * other
+    rho = f / 65536.0
+    row = np.round(rho * np.exp(2j * np.pi * rng.random()) * other
+                   + np.sqrt(1 - rho * rho) * np.linalg.norm(other) / np.linalg.norm(free) * free)
+    rotated = approach_threshold(row, other, f, skip=False)
+    skipped = approach_threshold(rotated, other, f, skip=True)
+    return other, rotated, skipped
+
+
+def skip_edge_report(rng, f):
+    """Rows 0 and 1 on polarization 0 and rows 2 and 3 on polarization 1, so only pairs (0, 1) and (2, 3)
+    correlate. Rows 1 and 3 are equal, and rows 0 and 2 put one pair just under and one just over the skip
+    threshold, in turn."""
+    subbands = []
+    for s in range(m.SUBBANDS):
+        other, rotated, skipped = threshold_rows(rng, f)
+        first, second = (rotated, skipped) if s % 2 == 0 else (skipped, rotated)
+
+        # Send four times the scaled value, which the loader's rounding returns exactly
+        channel = np.zeros((4, 32), dtype=complex)
+        channel[0, :16] = 4 * first
+        channel[1, :16] = 4 * other
+        channel[2, 16:] = 4 * second
+        channel[3, 16:] = 4 * other
+        subbands.append(channel)
+    return subbands
+
+
 # Case list
 
 def case_list():
@@ -180,6 +246,12 @@ def case_list():
     cases.append(("small_rows", "Rows of norm 1 to 3, single elements at the normalization's rounding edge, "
                   "parallel rows of norm 1, rank-1 and multipath subbands, all at skip fraction 0xffff",
                   [(small_rows_report(rng), 0xFFFF)]))
+
+    # Use a fraction whose square has bits in its low half, which 0x0100 and 0x1000 leave clear
+    rng = np.random.default_rng(110)
+    cases.append(("skip_edge", "Pairs just under and just over the skip threshold of fraction 0xa3d7, "
+                  "one of each in every subband",
+                  [(skip_edge_report(rng, 0xA3D7), 0xA3D7)]))
     return cases
 
 
@@ -263,6 +335,8 @@ def check_case(name, results):
         "config_change": lambda: sweeps[0] != sweeps[1],
         "small_rows": lambda: any(layer.e == 19 for slot in first.slots for layer in slot.layers)
         and first.saturations["normalize"] > 0 and max(sweeps[0][4:8]) > 1,
+        "skip_edge": lambda: all([step.test.skip for step in slot.jacobi.log[:2]] in ([False, True], [True, False])
+                                 for slot in first.slots),
     }
     if name in expectations and not expectations[name]():
         raise SystemExit("case %s does not show its condition: sweeps %s" % (name, sweeps))

@@ -10,6 +10,7 @@ module csi_top_tb;
   localparam int AxiResetCycles = 8;
   localparam int MaxErrors = 20;
   localparam int AxiTimeout = 400;
+  localparam int TailCycles = 3000;
 
   localparam logic [11:0] AddrId = 12'h000;
   localparam logic [11:0] AddrSkip = 12'h004;
@@ -858,6 +859,11 @@ module csi_top_tb;
              report_cycles(sustained), paused, last_beat_cycle[sustained] - half_beat_cycle[sustained]);
     if (subband + 500 > channel_pause_cycles)
       fail($sformatf("subband measure of %0d cycles is not shorter than the pause of %0d", subband, channel_pause_cycles));
+
+    // Check that each tile ended its first slot during the pause, so that only one subband and the tail are left
+    if (paused > channel_pause_cycles + TailCycles)
+      fail($sformatf("report_cycles %0d after the pause, more than the pause of %0d and the tail of %0d",
+                     paused, channel_pause_cycles, TailCycles));
     $display("FIGURE subband_cycles %0d", subband);
     check_idle_status();
   endtask
@@ -1233,6 +1239,7 @@ module csi_top_tb;
         seed = 8;
         gaps = 5;
       end
+      "skip_edge": seed = 10;
       default: seed = 1;
     endcase
     void'($value$plusargs("seed=%d", seed));
@@ -1284,6 +1291,11 @@ module csi_top_tb;
       "line_of_sight": begin
         watchdog_cycles = 400000;
         names = '{"line_of_sight"};
+        test_cases(names, "");
+      end
+      "skip_edge": begin
+        watchdog_cycles = 150000;
+        names = '{"skip_edge"};
         test_cases(names, "");
       end
       default:
