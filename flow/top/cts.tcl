@@ -11,28 +11,19 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc microns {value} { expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]} }
 
-# Return the latest rising clock arrival at a pin in ps at the slow corner,
-# counted from the clock's edge.
+# Return a pin's rising clock arrival in ps at the slow corner, midway
+# between its early and late arrival, which is how the port budgets and the
+# sign-off clock figures count a register's latency.
 proc arrival {pin_name} {
   sta::worst_slack_cmd max
   set vertex [lindex [[get_pins $pin_name] vertices] 0]
-  set latest ""
-  set paths [$vertex path_iterator rise max]
-  while { [$paths has_next] } {
-    set path [$paths next]
-    if { ![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner clock] || $corner ne "slow" } {
-      continue
-    }
-    set time [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]]
-    if { $latest eq "" || $time > $latest } {
-      set latest $time
+  set found [::clock_arrival::at_vertex $vertex rise]
+  foreach clock [dict keys $found] {
+    if { [dict exists $found $clock slow] } {
+      return [expr {[dict get $found $clock slow] * 1e12}]
     }
   }
-  $paths finish
-  if { $latest eq "" } {
-    error "no clock reaches $pin_name"
-  }
-  return $latest
+  error "no clock reaches $pin_name"
 }
 
 # estimate the trunk on wide M6
@@ -58,31 +49,26 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [expr {[llength $memory_pins] / 2}] memory clock pins taken off the tree"
 
-# take the tiles' clock pins off the tree
-# The builder would balance them against the registers with the tile's whole
-# late insertion, which put the top's registers 680 ps after the root. The
-# tiles get a tree of their own instead, lined up afterwards.
+# take the tiles' and the registers' clock pins off the port's net
+# The builder would balance the tiles against the registers with the tile's
+# whole late insertion, and over the 740 um of the band its own tree spread
+# the top's registers over 400 ps. The trunk is drawn instead, and the
+# builder only grows the local trees below its taps.
 set clock_net [[$block findBTerm clk] getNet]
-set tile_pins {}
 for {set index 0} {$index < 8} {incr index} {
-  set iterm [[$block findInst u_tile_$index] findITerm clk]
-  $iterm disconnect
-  lappend tile_pins $iterm
+  [[$block findInst u_tile_$index] findITerm clk] disconnect
 }
+set register_pins {}
+foreach iterm [$clock_net getITerms] {
+  if { [$iterm isInputSignal] } {
+    lappend register_pins $iterm
+  }
+}
+foreach iterm $register_pins {
+  $iterm disconnect
+}
+puts "cts: [llength $register_pins] register and clock gate pins taken off the port's net"
 
-# build the register trees of clk and axi_aclk
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_R \
-  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-  -sink_clustering_enable -balance_levels -apply_ndr none -repair_clock_nets \
-  -dont_use_dummy_load
-
-# build the tiles' tree from the clock root
-# The builder cannot be run a second time in one session, so the tiles' tree
-# is drawn here as a tree of repeaters no more than 200 um apart. A root
-# beside the clock pin drives a buffer in the pin channel under the middle
-# of each group of four tiles, and each of those drives one buffer under
-# each pair, which drives the pair's two pins. Nets above the pairs drive
-# buffers only, so they are trunk and run on M6 and M7.
 # Place a buffer and give it an output net of its own. The net's name must
 # differ from the buffer's, or the written netlist cannot be read.
 proc place_buffer {name master net_in x y} {
@@ -101,21 +87,97 @@ proc tile_pin_x {index} {
   set block [ord::get_db_block]
   microns [[[[$block findInst u_tile_$index] findITerm clk] getBBox] xCenter]
 }
+
+# draw the trunk
+# A root beside the clock pin drives a buffer in the pin channel under the
+# middle of each group of four tiles, and each of those drives one buffer
+# under each pair. A pair's buffer drives the pair's two tile pins and the
+# two taps of the registers below the pair, so that the tiles and the top's
+# registers share the trunk up to the pair. All trunk buffers are LVT, like
+# the tile's own tree.
 set clk_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set channel_y [expr {[microns [[[$block findInst u_tile_0] getBBox] yMin]] - 4.0}]
-set root_net [place_buffer clk_tiles_root BUFx16f_ASAP7_75t_R $clock_net \
+set root_net [place_buffer clk_tiles_root BUFx16f_ASAP7_75t_L $clock_net \
   [microns [$clk_box xCenter]] [expr {[microns [$clk_box yMax]] + 3.0}]]
+
+# Each register pin goes to the tap of the tile whose pin is nearest in x.
+set slices [dict create]
+foreach iterm $register_pins {
+  set x [microns [[$iterm getBBox] xCenter]]
+  set best 0
+  for {set index 1} {$index < 8} {incr index} {
+    if { abs([tile_pin_x $index] - $x) < abs([tile_pin_x $best] - $x) } {
+      set best $index
+    }
+  }
+  dict lappend slices $best $iterm
+}
+# Each slice has two taps: one for its clock gates and one for its ungated
+# registers, so that the builder's trees below them can be lined up apart.
+proc centre {pins} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $pins {
+    set sum_x [expr {$sum_x + [microns [[$iterm getBBox] xCenter]]}]
+    set sum_y [expr {$sum_y + [microns [[$iterm getBBox] yCenter]]}]
+  }
+  list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+}
+set tap_nets {}
+set flop_taps {}
 foreach {group tiles} {west {0 1 2 3} east {4 5 6 7}} {
   set xs [lmap index $tiles {tile_pin_x $index}]
   set group_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-  set group_net [place_buffer clk_tiles_$group BUFx16f_ASAP7_75t_R $root_net $group_x $channel_y]
+  set group_net [place_buffer clk_tiles_$group BUFx16f_ASAP7_75t_L $root_net $group_x $channel_y]
   foreach {first second} $tiles {
     set pair_x [expr {([tile_pin_x $first] + [tile_pin_x $second]) / 2}]
-    set pair_net [place_buffer clk_tiles_$first$second BUFx12f_ASAP7_75t_R $group_net $pair_x $channel_y]
-    [[$block findInst u_tile_$first] findITerm clk] connect $pair_net
-    [[$block findInst u_tile_$second] findITerm clk] connect $pair_net
+    set pair_net [place_buffer clk_tiles_$first$second BUFx16f_ASAP7_75t_L $group_net $pair_x $channel_y]
+    foreach index [list $first $second] {
+      [[$block findInst u_tile_$index] findITerm clk] connect $pair_net
+      set gates {}
+      set flops {}
+      foreach iterm [dict get $slices $index] {
+        if { [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+          lappend gates $iterm
+        } else {
+          lappend flops $iterm
+        }
+      }
+      foreach {kind master pins} [list tap BUFx12f_ASAP7_75t_L $gates tapf BUFx16f_ASAP7_75t_L $flops] {
+        if { ![llength $pins] } {
+          continue
+        }
+        set tap_net [place_buffer clk_${kind}_$index $master $pair_net {*}[centre $pins]]
+        foreach iterm $pins {
+          $iterm connect $tap_net
+        }
+        lappend tap_nets [$tap_net getName]
+        if { $kind eq "tapf" } {
+          lappend flop_taps $index
+        }
+      }
+      puts [format "cts: slice %d has %d clock gates and %d ungated registers" $index [llength $gates] [llength $flops]]
+    }
   }
 }
+
+# grow the local trees
+# The builder gets the taps, every clock gate's output and the AXI clock. A
+# gated net gets a tree only when it is listed.
+set local_nets $tap_nets
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    set gated [[$inst findITerm GCLK] getNet]
+    if { $gated ne "NULL" } {
+      lappend local_nets [$gated getName]
+    }
+  }
+}
+lappend local_nets [[[$block findBTerm axi_aclk] getNet] getName]
+clock_tree_synthesis -clk_nets [join $local_nets " "] -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable -balance_levels -apply_ndr none -repair_clock_nets \
+  -dont_use_dummy_load
 write_db $build/6_cts_tree.odb
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -126,15 +188,9 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] constraints.tcl]
 set_propagated_clock [all_clocks]
-set core_latency [mean_clock_arrival clk slow]
-puts [format "cts: clk registers at %.1f ps mean, axi_aclk registers at %.1f ps" \
-  $core_latency [mean_clock_arrival axi_aclk slow]]
 
-# line the tiles' flops up with the top's registers
 # The tile view gives the tile's own insertion from its pin, whose mean over
-# the early and late rising edge is the tile flops' offset from the pin. Each
-# tile pin that is early gets buffers in front of it until its flops are
-# within 8 ps of the top registers' mean.
+# the early and late rising edge is the tile flops' offset from the pin.
 set file [open $::env(TOP_TILE_VIEWS)/csi_tile_slow.lib]
 set view [read $file]
 close $file
@@ -142,58 +198,112 @@ set clock_pin [string range $view [string first {pin("clk")} $view] end]
 regexp {min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"} $clock_pin -> tile_early
 regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"} $clock_pin -> tile_late
 set tile_insertion [expr {($tile_early + $tile_late) / 2.0}]
-set tile_target [expr {$core_latency - $tile_insertion}]
-puts [format "cts: tile insertion %.1f to %.1f ps, tile pins wanted at %.1f ps" $tile_early $tile_late $tile_target]
 
-# delay the core tree when the tiles cannot be reached in time
-# The tiles' pins lie up to 380 um from the clock pin, which at the slow
-# corner takes longer than the registers' mean less the tile's insertion.
-# The core tree then gets buffers ahead of its root, so that the tiles'
-# flops and the top's registers still see the edge together.
-proc latest_tile {} {
-  set latest 0.0
-  for {set index 0} {$index < 8} {incr index} {
-    set latest [expr {max($latest, [arrival u_tile_$index/clk])}]
+# Return the flops below a net, through buffers and, unless told to stop
+# there, through clock gates.
+proc flops_below {net {through_gates 1}} {
+  set flops {}
+  set front [list $net]
+  while { [llength $front] } {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set master [[[$iterm getInst] getMaster] getName]
+        if { [string match SDFH* $master] } {
+          lappend flops [[$iterm getInst] getName]/CLK
+        } elseif { [string match BUF* $master] || ($through_gates && [string match ICG* $master]) } {
+          foreach output [[$iterm getInst] getITerms] {
+            if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set front $next
   }
-  return $latest
+  return $flops
+}
+
+# Return the mean arrival of up to 16 pins spread evenly over the list.
+proc mean_arrival {pins} {
+  set step [expr {max(1, [llength $pins] / 16)}]
+  set sum 0.0
+  set count 0
+  for {set index 0} {$index < [llength $pins]} {incr index $step} {
+    set sum [expr {$sum + [arrival [lindex $pins $index]]}]
+    incr count
+  }
+  expr {$sum / $count}
+}
+
+# line up the clock gates, the ungated registers and the tiles
+# Each clock gate's registers, each slice's ungated registers and each
+# tile's flops form a group with a mean arrival; a tile's flops sit the
+# tile view's insertion after its pin. The latest group sets the aim, and
+# each earlier group gets buffers ahead of its gate, its tap or its tile pin
+# while it is more than 15 ps early. A buffer adds 15 to 35 ps, so a closer
+# bound would overshoot.
+set groups {}
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] ne "NULL" } {
+    set pins [flops_below [[$inst findITerm GCLK] getNet] 0]
+    if { [llength $pins] } {
+      lappend groups [list gate [$inst getName]/CLK $pins]
+    }
+  }
+}
+foreach index $flop_taps {
+  lappend groups [list flops clk_tapf_$index/A [flops_below [$block findNet clk_tapf_${index}_output] 0]]
+}
+for {set index 0} {$index < 8} {incr index} {
+  lappend groups [list tile u_tile_$index/clk {}]
+}
+proc group_mean {group} {
+  global tile_insertion
+  lassign $group kind pin pins
+  if { $kind eq "tile" } {
+    return [expr {[arrival $pin] + $tile_insertion}]
+  }
+  mean_arrival $pins
+}
+set aim 0.0
+foreach group $groups {
+  set aim [expr {max($aim, [group_mean $group])}]
+}
+puts [format "cts: tile insertion %.1f to %.1f ps, %d groups, the latest at %.1f ps" \
+  $tile_early $tile_late [llength $groups] $aim]
+set inserted 0
+foreach group $groups {
+  lassign $group kind pin pins
+  set before [group_mean $group]
+  set late $before
+  set added 0
+  while { $late < $aim - 15.0 && $added < 12 } {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if { $kind eq "tile" } {
+      set location [list [tile_pin_x [string range $pin 7 7]] [expr {[microns [[$inst getBBox] yMin]] - 4.0}]]
+    } else {
+      set location [list [microns [lindex [$inst getLocation] 0]] [microns [lindex [$inst getLocation] 1]]]
+    }
+    set cell [expr {$aim - $late > 30.0 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+    insert_buffer -load_pins [get_pins $pin] -buffer_cell $cell -location $location \
+      -buffer_name clock_delay_$inserted
+    incr added
+    incr inserted
+    estimate_parasitics -placement
+    set late [group_mean $group]
+  }
+  if { $added } {
+    puts [format "cts: %-5s %-45s %6.1f -> %6.1f ps after %d buffers" $kind $pin $before $late $added]
+  }
 }
 estimate_parasitics -placement
-set core_pins {}
-foreach iterm [$clock_net getITerms] {
-  if { [$iterm isInputSignal] && [[$iterm getInst] getName] ne "clk_tiles_root" } {
-    lappend core_pins $iterm
-  }
-}
-set added 0
-while { [latest_tile] > $tile_target + 8.0 && $added < 12 } {
-  set core_net [place_buffer core_delay_$added BUFx4_ASAP7_75t_R $clock_net \
-    [microns [$clk_box xCenter]] [expr {[microns [$clk_box yMax]] + 6.0}]]
-  foreach iterm $core_pins {
-    $iterm disconnect
-    $iterm connect $core_net
-  }
-  set core_pins [list [[$block findInst core_delay_$added] findITerm A]]
-  incr added
-  estimate_parasitics -placement
-  set core_latency [mean_clock_arrival clk slow]
-  set tile_target [expr {$core_latency - $tile_insertion}]
-}
-puts [format "cts: %d buffers ahead of the core tree, its registers now at %.1f ps, tile pins wanted at %.1f ps" \
-  $added $core_latency $tile_target]
-
-# delay the early tiles
-for {set index 0} {$index < 8} {incr index} {
-  set pin u_tile_$index/clk
-  set added 0
-  while { [arrival $pin] < $tile_target - 8.0 && $added < 20 } {
-    set box [[$block findInst u_tile_$index] getBBox]
-    set pin_x [microns [[[[$block findInst u_tile_$index] findITerm clk] getBBox] xCenter]]
-    insert_buffer -load_pins [get_pins $pin] -buffer_cell BUFx4_ASAP7_75t_R \
-      -location [list $pin_x [expr {[microns [$box yMin]] - 4.0}]] -buffer_name tile${index}_delay_$added
-    incr added
-  }
-  puts [format "cts: %s at %.1f ps after %d buffers" $pin [arrival $pin] $added]
-}
+set core_latency [mean_clock_arrival clk slow]
+puts [format "cts: %d buffers line the groups up, clk registers at %.1f ps mean" $inserted $core_latency]
 
 # delay the AXI tree to the core tree
 # Both clocks leave the PLL edge-aligned, so the AXI registers must see their
@@ -228,7 +338,7 @@ set taps {}
 foreach net [$block getNets] {
   set name [$net getName]
   if { [string first / $name] >= 0
-       || !([string match clknet_*_clk_regs $name] || [string match clknet_*_clk $name]) } {
+       || !([string match clknet_*clk_tap* $name] || [string match clk_tap*_output $name]) } {
     continue
   }
   foreach load [$net getITerms] {
@@ -376,8 +486,12 @@ puts "cts: $trunk_nets trunk nets on the wide rule"
 
 # repair setup and then hold at both corners
 estimate_parasitics -placement
+# Setup is repaired on the global routes instead: the placement estimate
+# takes every wire at the thin layers' resistance, 32 ohm/um against 12 to
+# 20 on M4 to M7, and read the 340 um from the loader's bus register to
+# tile 7 as 700 ps, where the global routes of the last run gave about
+# 60 ps per 100 um.
 repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 
 # legalize and connect the supplies of the new cells

@@ -28,7 +28,7 @@ global_route -end_incremental
 # route the changed nets and fill again
 detailed_route -output_drc $build/eco_drc.rpt \
   -droute_end_iter 30
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+filler_placement [concat {*}[lmap flavour {R L SL} { list FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour }]]
 global_connect
 check_placement
 write_db $build/9_eco.odb

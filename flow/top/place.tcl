@@ -18,8 +18,9 @@ set dbu [$block getDbUnitsPerMicron]
 proc microns {value} { expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]} }
 proc dbu {value} { expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])} }
 
-# Put every leaf cell under one of the given instance paths into a new
-# region, and return how many went in. The box shrinks to whole sites and
+# Put every leaf cell under one of the given instance paths, or matching one
+# of them as a pattern, into a new region, and return how many went in. A
+# cell already in a region stays there. The box shrinks to whole sites and
 # rows, because the legalizer cannot use a row that the region cuts.
 proc guide {name box prefixes} {
   set block [ord::get_db_block]
@@ -39,8 +40,11 @@ proc guide {name box prefixes} {
   set group [odb::dbGroup_create $region $name]
   set count 0
   foreach inst [$block getInsts] {
+    if { [$inst getGroup] ne "NULL" } {
+      continue
+    }
     foreach prefix $prefixes {
-      if { [string match $prefix/* [$inst getName]] } {
+      if { [string match $prefix [$inst getName]] || [string match $prefix/* [$inst getName]] } {
         $group addInst $inst
         incr count
         break
@@ -80,6 +84,17 @@ guide keepout_hop [list $keepout_x1 $channel_y1 $keepout_x2 $row_y1] u_keepout_h
 # guide the east-edge hop into the pin channel under tile 7's east side
 set tile7_x2 [microns [[[$block findInst u_tile_7] getBBox] xMax]]
 guide east_hop [list [expr {$tile7_x2 - 24.0}] $channel_y1 $core_x2 $row_y1] u_east_hop
+
+# guide the loader's bus register to the bus's midpoint
+# The loader drives the ld_ bus and the configuration to all eight tiles in
+# one cycle. From the west end the wire to tile 7 is 700 um, which took the
+# whole cycle at the slow corner (finding T6). At the midpoint of the tiles'
+# ld_valid pins the longest wire from the register is half that, and the
+# channel port's 600 ps of budget covers the other half, from the west pins.
+set bus_x [expr {([microns [[[[$block findInst u_tile_0] findITerm ld_valid] getBBox] xCenter]] \
+  + [microns [[[[$block findInst u_tile_7] findITerm ld_valid] getBBox] xCenter]]) / 2}]
+guide bus_register [list [expr {$bus_x - 12.0}] $core_y1 [expr {$bus_x + 12.0}] $channel_y1] \
+  {u_loader/ld_* u_loader/cfg_skip_fraction* u_loader/u_payload_gate}
 
 # keep the loader and the AXI slave at the west end beside their pins
 guide west [list $core_x1 $core_y1 20.0 $channel_y1] {u_loader u_axil}

@@ -22,14 +22,16 @@ set congestion $build/route_congestion.rpt
 file delete $congestion
 global_route -allow_congestion -congestion_report_file $congestion
 
-# repair slew and capacitance on the global routes
-# Timing is repaired on extracted wires in the ECO stage, because hold repair
-# on the global routes made no step in 20 minutes with 975 endpoints open.
+# repair slew, capacitance and setup on the global routes
+# Hold is repaired after the clock tree and on extracted wires in the ECO
+# stage, because hold repair on the global routes made no step in 20
+# minutes with 975 endpoints open.
 # The incremental router overflows its edge counters on the wide trunk
 # (GRT-0228) while repair runs, so the whole design is routed again after
 # the repair instead.
 estimate_parasitics -global_routing
 repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 40
 puts "route: [adopt_region_cells] new cells joined the region they stand in"
 detailed_placement
 global_connect
@@ -70,10 +72,12 @@ if { $markers > 0 || $setup < -25.0 || $hold < 0.0 } {
   puts "global route: not ready, routed in detail as a trial"
 }
 
-# route in detail on four threads
-set_thread_count 4
+# route in detail on eight threads
+# The router writes its violations every fourth pass too, so that a run that
+# stops falling can be read before it ends.
+set_thread_count 8
 detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 30 \
-  -verbose 1
+  -drc_report_iter_step 4 -verbose 1
 
 # fill the rows
 # Fill cells carry no metal beyond the rails, so they go in after routing.
