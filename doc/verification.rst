@@ -185,22 +185,51 @@ catch is answered with a better test, never with a change of the design. The
 draw depends only on the text of each expression, so it stays the same while
 the RTL does.
 
-.. list-table:: Mutants of RTL 45e51e1
-   :header-rows: 1
-   :widths: 30 35 35
+Each level has its own draw. ``signoff/csi_top.toml`` draws over the whole
+design, and ``signoff/csi_tile.toml`` draws over the tile's modules and puts
+each mutant into ``dut.u_tile_0`` alone. You can repeat the tile's draw
+with::
 
-   * - Bench
+    signoff run signoff/csi_tile.toml --only mutants --out build/signoff/tile_mut -j 4
+
+.. list-table:: Mutant results
+   :header-rows: 1
+   :widths: 24 22 27 27
+
+   * - Draw
+     - Bench
      - All modules
      - Control logic
-   * - seven runs
+   * - ``csi_top``, RTL 45e51e1
+     - seven runs
      - 100% (30 of 30, 1 more proved equivalent)
      - 90% (18 of 20, 1 more proved equivalent)
+   * - ``csi_tile``, RTL dff168a
+     - seven runs
+     - 73.3% (22 of 30, 3 more proved equivalent)
+     - 85% (17 of 20)
+   * - ``csi_tile``, RTL dff168a
+     - eight runs (bench 68175e8)
+     - 80% (24 of 30, 3 more proved equivalent)
+     - 85% (17 of 20)
+
+The tile's figures come from ``signoff run signoff/csi_tile.toml --only
+mutants`` on RTL dff168a, with the bench before and after commit 68175e8. The
+whole-design draw has not been repeated with the eighth run.
+
+The tile's draw misses its 85%. Of its 30 mutants over all modules, six
+change nothing that a port of ``csi_top`` shows at ``CMUL_COUNT`` 1, and the
+draw needs 26. It stays an open item of the tile's sign-off.
+
+
+Whole design
+------------
 
 Two control mutants survive. Each was also applied by hand to a copy of the
 RTL, and all seven runs passed on it. Neither changes any output of
 ``csi_top`` under the specified inputs, so no test at the top can catch it.
 
-.. list-table:: Surviving mutants
+.. list-table:: Surviving mutants of the whole design
    :header-rows: 1
    :widths: 30 70
 
@@ -220,9 +249,125 @@ RTL, and all seven runs passed on it. Neither changes any output of
        fifth cycle of the tile's reset. Every reset is at least 16 cycles
        long, so ``twid_term`` is 0 when the reset ends, as in the design.
 
-Tests that were checked by hand on a mutant in a copy of the RTL:
 
-.. list-table:: New tests against mutants
+Tile draw
+---------
+
+Two survivors of the seven-run bench change what ``csi_top`` does under
+inputs that no run applied, and two checks were added for them.
+
+The ``skip_edge`` run streams the ``skip_edge`` case at skip fraction 0xA3D7.
+Only rows 0 and 1 (on polarization 0) and rows 2 and 3 (on polarization 1)
+correlate, and in every subband one of these pairs lies just under the skip
+threshold and the other just over it, within two parts in a million of
+F\ :sup:`2` P. The fractions of the other cases (0, 0x0100, 0x1000 and
+0xFFFF) have squares whose low 16 bits are 0 or 1, so the partial products
+that take those bits were too small to move a pair across the threshold. In
+the tile's sign-off bench on RTL dff168a the run simulated 39 us in 2.1 s, and
+the eight runs 750 us in 29.3 s.
+
+The ``workload`` run also checks its replay now. It holds subbands 8 to 15
+back for 25,000 cycles at one multiplier, longer than one subband, so every
+tile has ended its first slot when they arrive. The report must then follow
+the last beat within the pause and the specification's tail budget of 3,000
+cycles. The design takes 21,959 cycles.
+
+.. list-table:: Tile mutants caught by the new checks, applied by hand to
+   ``u_tile_0`` in a copy of the RTL
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Mutant
+     - Result
+   * - ``rtl/csi_corr.sv`` line 342, the decode of count 8 inverted in
+       ``align_middle``, which adds the product of the low halves of
+       F\ :sup:`2` and P 16 bits too high and the next partial product 16
+       bits too low
+     - ``skip_edge`` fails from report word 1, because tile 0 rotates the
+       pair of subband 0 that lies just on the skip side
+   * - ``rtl/csi_tile_ctrl.sv`` line 221, ``slot_state[0] == FULL`` stuck at
+       0 where the controller looks for a slot to solve, so slot 0 waits
+       until slot 1 is FULL
+     - ``workload`` fails, with the replay ending 40,865 cycles after its last
+       beat against at most 28,000
+
+The other survivors cannot change any port of ``csi_top``. Three sit in the
+pending write-back table of ``csi_tile_mem``. With one multiplier a
+rotation reads two words every six cycles and a scaling pass one word every
+four, and each write lands a fixed number of cycles after its read, because
+write-backs go ahead of the loader at the write port. As the exclusion of the
+hold under Code coverage explains, no read then meets a write in flight. A
+monitor in a copy of the RTL confirmed over all eight runs that no tile ever
+had more than four entries valid (entries 0 to 3) and that no read met a
+pending write.
+
+.. list-table:: Surviving tile mutants
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Mutant
+     - Why no port of ``csi_top`` shows it
+   * - ``rtl/csi_tile_mem.sv`` line 133, the address compare of pending
+       entry 8 stuck at 1
+     - Entries are taken lowest first, and entry 8 is never valid with at
+       most four write-backs pending.
+   * - ``rtl/csi_tile_mem.sv`` line 134, the hazard of entries 3 to 15 stuck
+       at 0
+     - No read meets a pending write, so no entry raises the hazard in the
+       design either.
+   * - ``rtl/csi_tile_mem.sv`` line 135, ``pending_full`` stuck at 0
+     - The table is full only with 16 entries valid.
+   * - ``rtl/csi_tile_ctrl.sv`` line 371, the ``T_COEF`` match stuck at 1 in
+       the logic of ``coef_pol``
+     - The mutant drops the clear of ``coef_pol`` when a coefficient phase
+       starts, and lets the other steps run the ``T_COEF`` arm, which toggles
+       ``coef_pol`` only at the last coefficient group. ``coef_group`` is 0
+       outside ``T_COEF``, and ``coef_pol`` is already 0 at every start. A
+       reset clears it, each layer toggles it twice, and ``T_COEF_END`` clears
+       it as well. This holds at every ``CMUL_COUNT``.
+   * - ``rtl/csi_cordic.sv`` line 305, the clock gate of ``cosine_theta``
+       always enabled
+     - ``result_cs`` is read only while a result is valid, from cycle 55 of
+       the pair until its acknowledge. Datapath A holds from cycle 51, and the
+       next preload waits for the acknowledge, so the register keeps the value
+       of cycle 51 in both designs. The value of a skipped pair reaches no
+       pass, because the next rotation takes its own result and the scaling
+       passes load their own coefficient. This holds at every ``CMUL_COUNT``.
+   * - ``rtl/csi_beam.sv`` line 171, ``pass_first`` taken from the second
+       product of word 0 (column 1) instead of the first
+     - The pass information is captured one cycle later. It changes only at
+       the first landing of the next pass, at least 16 cycles on (eight words,
+       one read every two cycles), and is used at the end of the pass. The
+       tag of column 1 has the same slot and polarization. This holds at every
+       ``CMUL_COUNT``.
+   * - ``rtl/csi_cordic.sv`` line 208 (control), reset value of ``step_b``
+       0x0009 instead of 0x0001
+     - Every pair's preload sets ``step_b`` to 1 one cycle before its start,
+       and ``step_b`` is used only in the R2 phase of a running pair.
+   * - ``rtl/csi_pass.sv`` line 107 (control), ``busy[u] > 1`` stuck at 0, so
+       the first read of a row pair may issue while the unit is still busy
+     - The second read still waits until the unit is free, so the pair lands
+       and takes the staged word in the same cycle as before. Only the tile's
+       ``mem_ren`` and ``mem_raddr`` move earlier. The hazard check still
+       guards the early read, and the loader writes only a slot that is EMPTY
+       or LOADING, so the early read returns the same word.
+   * - ``rtl/csi_tile_ctrl.sv`` line 339 (control), the ``T_PROJ`` match
+       stuck at 1 in the logic of ``pass_beam_valid``
+     - Steps other than ``T_COEF`` load ``pass_beam_valid`` from
+       ``beam_base``, which is 256 after a projection, whenever the sequencer
+       is free. Only projection and coefficient passes use the value, and each
+       of them loads it at its own start and copies it at its first landing,
+       before it frees the sequencer.
+
+A bench of ``csi_tile`` alone could see the early read of ``csi_pass`` line
+107 at ``mem_ren`` and ``mem_raddr``. The table's mutants can only act when
+write-backs leave out of order, which needs two or more multipliers. The
+other five change no output of the tile under any inputs after a reset.
+
+Tests that were checked by hand on a mutant in a copy of the RTL, besides
+those above:
+
+.. list-table:: Earlier tests against mutants
    :header-rows: 1
    :widths: 45 55
 
