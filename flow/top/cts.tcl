@@ -294,7 +294,6 @@ foreach group $groups {
       -buffer_name clock_delay_$inserted
     incr added
     incr inserted
-    estimate_parasitics -placement
     set late [group_mean $group]
   }
   if { $added } {

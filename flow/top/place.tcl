@@ -96,6 +96,28 @@ set bus_x [expr {([microns [[[[$block findInst u_tile_0] findITerm ld_valid] get
 guide bus_register [list [expr {$bus_x - 12.0}] $core_y1 [expr {$bus_x + 12.0}] $channel_y1] \
   {u_loader/ld_* u_loader/cfg_skip_fraction* u_loader/u_payload_gate}
 
+# take the register's output inverters along
+# The scan flops have only QN, so synthesis put an inverter after each bus
+# bit. Left in the loader's west region, they sent every bit back west
+# before it went east.
+set bus_group [$block findGroup bus_register]
+set inverters 0
+foreach flop [$bus_group getInsts] {
+  set output [$flop findITerm QN]
+  if { $output eq "NULL" || [$output getNet] eq "NULL" } {
+    continue
+  }
+  foreach load [[$output getNet] getITerms] {
+    set inst [$load getInst]
+    if { [$inst getGroup] eq "NULL" && [string match u_loader/* [$inst getName]]
+         && [regexp {^(INV|BUF)} [[$inst getMaster] getName]] } {
+      $bus_group addInst $inst
+      incr inverters
+    }
+  }
+}
+puts "region bus_register took $inverters inverters and buffers after its flops"
+
 # keep the loader and the AXI slave at the west end beside their pins
 guide west [list $core_x1 $core_y1 20.0 $channel_y1] {u_loader u_axil}
 
