@@ -28,6 +28,7 @@ else
         "+test=config_writes"
         "+test=extremes"
         "+test=line_of_sight"
+        "+test=skip_edge"
     )
     echo "run_bench: no $design yet, using rtl/*.sv and the runs in this script"
 fi

@@ -56,7 +56,7 @@ limits state.
 | Testbench runs | all pass | 7 of 7 pass at both levels, and on the tile's synthesized and final netlists from four starts | signoff bench and gatesim, RTL dff168a |
 | Coverage | 90% of lines and branches | tile 100% and 100%, top 99.9% and 99.9% (exclusions in `doc/verification.rst`) | signoff coverage, RTL dff168a |
 | Mutants, whole design | 85% of 30, 70% of 20 control | 100% and 90% | signoff mutants from `csi_top`, RTL 45e51e1 |
-| Mutants, tile draw | 85% of 30, 70% of 20 control | 73.3% and 85% (**miss**) | signoff run of `csi_tile` |
+| Mutants, tile draw | 85% of 30, 70% of 20 control | 80% and 85% (**miss**, survivors unreachable at the ports with `CMUL_COUNT` 1) | signoff mutants of `csi_tile`, RTL dff168a with bench 68175e8 |
 | Tile cells | about 26,000 | 40,442 synthesized, 42,946 routed, with `CMUL_COUNT` at its minimum of 1 | signoff run of `csi_tile` |
 | Top logic cells | about 14,000 | 22,000 synthesized, 26,836 after the clock tree | top_synth_5, top_cts_1 |
 | Tile utilization | 58% | 58.3% placed, 61.7% routed before fill (**miss** by the project check) | tile_place_12, tile_route_2 |
