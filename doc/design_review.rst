@@ -142,10 +142,15 @@ trees, routing, IR drop and timing models have not been run yet.
        a tile tree aimed at 300 ps and 50 ps.
      - Flat clock script at SS and FF, with latency and skew of every
        flip-flop across the hierarchy
-     - open: the tile holds (249 ps and 52 ps in its sign-off run). The top's
-       trunk reaches the tile pins at 308 to 319 ps, not 245, on the measured
-       die, and its registers span 410 to 746 ps on the placement estimate
-       (top_cts_1), so the 595 ps and 100 ps are missed
+     - open: the tile holds (249 ps and 52 ps in its sign-off run). The
+       top's trunk is now drawn and shared by the tiles and the registers, and
+       every clock gate, slice and tile is lined up (top_cts_2). On the
+       clock-tree estimate the tile pins see the edge at 200 to 223 ps, the
+       top's registers at 380 to 480 ps (mean 416 ps) and the tiles' flops at
+       their pin plus 187 to 250 ps. Global routing moved some leaves: a
+       gated branch of the wideband queue reads 559 ps against 415 ps for the
+       register before it (top_route_8). Flat figures on the routed top are
+       in the README's targets.
    * - R11
      - Hold at the SRAM inputs: a 50 ps typical-only hold plus the 10%
        derate against 42 ps of clock-to-output at FF needs one or two delay
@@ -155,9 +160,12 @@ trees, routing, IR drop and timing models have not been run yet.
        them, paid from more than 500 ps of setup slack.
      - Top hold report at FF on the SRAM pins, and the hold-buffer count
        after repair
-     - open: each SRAM clock has its own buffer; the lead is 67 to 92 ps at
-       ``u_mem_port_5`` to ``_7`` and the two shared SRAMs, but -23 to +15 ps
-       at ``u_mem_port_0`` to ``_4`` (top_cts_1)
+     - open: each SRAM clock has its own buffer, hung on the register tree
+       where it leads the registers that take the read data by about 70 ps.
+       On the clock-tree estimate of top_cts_2 the lead is 54 to 116 ps,
+       since a memory's buffer can only join a tree net that passes nearby;
+       the hold at the memory pins after routing is in the README's
+       targets.
    * - S1
      - The rows of the rotated matrix are sigma times the conjugate of the
        right singular vector, so projecting them with b^H as if they were the
@@ -267,8 +275,15 @@ trees, routing, IR drop and timing models have not been run yet.
        ``u_tile_7`` misses setup by 107.5 ps after the top's clock tree and
        by 197.1 ps at global route.
      - high
-     - None yet. A pipeline register on the bus near the east tiles, with the
-       loader's hold and slot logic counted one cycle later, is the candidate
-       fix and changes the architecture, so it needs its own review.
+     - Two causes were found in the path report. The loader's registers were
+       clocked 720 ps after the root by the builder's own tree while tile 7's
+       pin saw the edge at 284 ps, and the scan flops' output inverters stayed
+       with the loader at the west end. The top's trunk is now drawn and lined
+       up with the tiles (finding R10), and the loader's output register with
+       its inverters is placed in the band at the midpoint of the tiles'
+       ``ld_`` pins, so that no bus wire is longer than about 350 um. The
+       loader's logic, its status registers and the RTL are unchanged, so the
+       bus keeps its one cycle and the hold and slot logic keep their timing.
      - Top setup report at SS after global route
-     - open (top_cts_1, top_route_6)
+     - open: fixed in the flow (commit 2ed1d8f and the next), not yet
+       measured on a routed top

@@ -823,7 +823,10 @@ The die is 744.444 x 177.93 um (4.2:1). With the plan's tile of
 between tiles stay within the specification's 10 um. The band below the tiles
 holds each tile's ``fakeregfile_128x64`` directly under its tile, with the read
 registers of ``csi_mem_port`` beside the macro pins. The loader and the AXI
-slave are placed at the west end, near ``ch_`` and ``s_axi_``. The 256x64, the
+slave are placed at the west end, near ``ch_`` and ``s_axi_``. Only the
+loader's output register, which drives the ``ld_`` bus and ``cfg_`` to all
+eight tiles, is placed in the band at the midpoint of the tiles' ``ld_`` pins
+(design review, finding T6). The 256x64, the
 64x28, the accumulator, selector, quantizer and report are placed at the east
 end, where the chain arrives and the ``rpt_`` pins are. The chain hop register
 sits in the band directly below the keep-out.
@@ -882,11 +885,28 @@ registers see 216 to 268 ps at SS (spread 52 ps) and 125 to 155 ps at FF
 sign-off reads a latency of 249 ps, a skew of 52 ps and a clock slew of
 27 ps.
 
-The top's tree reaches the tile clock pins 308 to 319 ps after its root at
-SS on the placement estimate, against the 245 ps of the table, because the
-route from the middle of the south edge to the end tiles is about 380 um on
-the measured die. The top's registers are delayed to meet the tile flops, and
-the top misses both the 595 ps and the 100 ps (see the README's targets).
+The top's trunk is drawn rather than left to the clock tree builder, whose
+own tree spread the top's registers over 410 to 746 ps on the long, thin band
+(top_cts_1). A root buffer beside the clock pin drives one buffer under the
+middle of each group of four tiles, and each of those drives one buffer under
+each pair of tiles, all LVT. A pair's buffer drives the two tile clock pins
+and, for each of the two tiles, a tap for the clock gates and a tap for the
+ungated registers in the band below that tile, so tiles and registers share
+the trunk up to the pair. The builder then grows only the local trees below
+the taps and below each clock gate.
+
+Each clock gate's registers, each slice's ungated registers and each tile's
+flip-flops (its pin plus the mean insertion of the tile view) are then lined
+up with the latest of them by buffers ahead of the gate, the tap or the tile
+pin, while a group is more than 15 ps early. Every latency here is the mean of
+a register's early and late arrival at SS, as the port budgets count it. The
+AXI tree is delayed to the core tree in the same way.
+
+On the clock-tree estimate of top_cts_2 the tile pins see the edge 201 to
+225 ps after the root, within the 245 ps of the table, and the top's
+registers 380 to 480 ps (mean 416 ps), so the tiles' flip-flops (pin plus
+187 to 250 ps) and the top's registers lie within about 100 ps of each other
+and well inside the 595 ps.
 
 Every SRAM input has a 50 ps hold requirement in the typical-only Liberty,
 55 ps with the 10% derate and 63 ps with the hold uncertainty, against about

@@ -10,8 +10,12 @@ set_propagated_clock [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 
 # time on the extracted wires of the routed top
-read_spef -corner slow $build/final/csi_top_slow.spef
-read_spef -corner fast $build/final/csi_top_fast.spef
+define_process_corner -ext_model_index 0 $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+file mkdir $build/eco
+write_spef $build/eco/route.spef
+read_spef -corner slow $build/eco/route.spef
+read_spef -corner fast $build/eco/route.spef
 puts [format "eco: before, setup WNS %.1f ps, hold WNS %.1f ps" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
@@ -26,8 +30,9 @@ detailed_placement
 global_route -end_incremental
 
 # route the changed nets and fill again
+set_thread_count 8
 detailed_route -output_drc $build/eco_drc.rpt \
-  -droute_end_iter 30
+  -droute_end_iter 30 -drc_report_iter_step 4
 filler_placement [concat {*}[lmap flavour {R L SL} { list FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour }]]
 global_connect
 check_placement

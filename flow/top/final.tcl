@@ -5,11 +5,8 @@ set final $build/final
 set platform $::env(PLATFORM_DIR)
 file mkdir $final
 
-# start from the ECO database when there is one
-set source $build/8_route.odb
-if { [file exists $build/9_eco.odb] && [file mtime $build/9_eco.odb] > [file mtime $source] } {
-  set source $build/9_eco.odb
-}
+# start from the ECO database
+set source $build/9_eco.odb
 puts "final: views from $source"
 read_db $source
 source [file join [file dirname [info script]] corners.tcl]

@@ -134,7 +134,7 @@ $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/route.inputs
 	$(call top_stage,route)
 
 # Hand-off views
-$(TOP_BUILD)/final.inputs: $(TOP_BUILD)/8_route.odb $(TOP_SDC) flow/top/final.tcl flow/top/corners.tcl flow/top/constraints.tcl top-force
+$(TOP_BUILD)/final.inputs: $(TOP_BUILD)/9_eco.odb $(TOP_SDC) flow/top/final.tcl flow/top/corners.tcl flow/top/constraints.tcl top-force
 	$(call top_checksum,$(TOP_TILE_CORNERS))
 
 $(TOP_BUILD)/final/csi_top.def: $(TOP_BUILD)/final.inputs
@@ -186,9 +186,9 @@ top-picture: $(TOP_BUILD)/8_route.odb
 	python3 scripts/shrink_png.py $(TOP_BUILD)/top_route.png doc/images/csi_top_route.png 2
 
 # Timing ECO on the routed top
-# It reads the extracted parasitics of the hand-off stage, and the hand-off
-# stage then starts from its database.
-$(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/8_route.odb $(TOP_BUILD)/final/csi_top.def flow/top/eco.tcl flow/top/corners.tcl \
+# It extracts the routed wires itself, and the hand-off stage starts from
+# its database.
+$(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/8_route.odb flow/top/eco.tcl flow/top/corners.tcl \
 		flow/top/constraints.tcl flow/top/regions.tcl top-force
 	$(call top_checksum,$(TOP_TILE_CORNERS))
 
