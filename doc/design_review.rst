@@ -146,7 +146,7 @@ trees, routing, IR drop and timing models have not been run yet.
        top's trunk is now drawn and shared by the tiles and the registers, and
        every clock gate, slice and tile is lined up (top_cts_2). On the
        clock-tree estimate the tile pins see the edge at 200 to 223 ps, the
-       top's registers at 380 to 480 ps (mean 416 ps) and the tiles' flops at
+       top's registers at 378 to 460 ps (mean 415 ps) and the tiles' flops at
        their pin plus 187 to 250 ps. Global routing moved some leaves: a
        gated branch of the wideband queue reads 559 ps against 415 ps for the
        register before it (top_route_8). Flat figures on the routed top are

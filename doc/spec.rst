@@ -902,11 +902,11 @@ pin, while a group is more than 15 ps early. Every latency here is the mean of
 a register's early and late arrival at SS, as the port budgets count it. The
 AXI tree is delayed to the core tree in the same way.
 
-On the clock-tree estimate of top_cts_2 the tile pins see the edge 201 to
-225 ps after the root, within the 245 ps of the table, and the top's
-registers 380 to 480 ps (mean 416 ps), so the tiles' flip-flops (pin plus
-187 to 250 ps) and the top's registers lie within about 100 ps of each other
-and well inside the 595 ps.
+On the clock-tree estimate of top_cts_2 the tile pins see the edge 200 to
+223 ps after the root, within the 245 ps of the table, and the top's
+registers 378 to 460 ps (mean 415 ps, one AXI reset register at 531 ps), so
+the tiles' flip-flops (pin plus 187 to 250 ps) and the top's registers lie
+within about 100 ps of each other and well inside the 595 ps.
 
 Every SRAM input has a 50 ps hold requirement in the typical-only Liberty,
 55 ps with the 10% derate and 63 ps with the hold uncertainty, against about
