@@ -236,6 +236,7 @@ top-check: build/check/top_floorplan.rpt
 # Project checks beside sign-off
 # Scan shift and four-state simulations, physical targets, and timing across the hierarchy.
 -include tests/scan/scan.mk
+include tests/equiv/equiv.mk
 -include scripts/timing/timing.mk
 
 # Sign-off

@@ -216,6 +216,155 @@ The databases and reports can be changed with ``TARGETS_TILE_DATABASE``,
      - none with ``ir_drop_pct`` yet, so the IR-drop split fails
 
 
+Control block against the RTL
+=============================
+
+Synthesis recodes the step register of ``csi_tile_ctrl`` from four binary bits
+into thirteen one-hot flops (Yosys ``fsm_recode``). Sign-off's ``rtl`` check
+pairs registers by name, so it pairs ``u_ctrl.step[0]`` to ``step[3]`` of the
+netlist with the binary bits of the RTL, which mean something else, and finds no
+partner for ``step[4]`` to ``step[12]``. Every ``u_ctrl`` register whose next
+state depends on the step then fails to be proved. Together with a few registers
+that synthesis merged in other modules, this gives the 278 of 4,244 registers
+and the output ``mem_ren`` that the check reports on the routed tile (run
+``tile_signoff_dff168a``). ``make rtl-ctrl-proof`` proves the control block
+with the step paired through its state codes, and it stands in for the ``rtl``
+check where that check's pairing fails on the recoded step. It covers ``u_ctrl``
+only.
+
+The proof runs in four steps:
+
+1. ``tests/equiv/ctrl_proof.py`` cuts the ``csi_tile_ctrl`` module out of the
+   tile's synthesized netlist, the file that ``files.synth`` of
+   ``signoff/csi_tile.toml`` names, and adds a port that carries the state of
+   every flop (its ``QN`` inverted).
+2. Yosys reads ``rtl/csi_tile_pkg.sv`` and ``rtl/csi_tile_ctrl.sv`` with
+   ``CMUL_COUNT`` 1, the tile's value, and exposes every register as a port
+   (``tests/equiv/rtl_probe.tcl``). It then repeats the coarse steps of
+   synthesis up to ``fsm`` on the same RTL and writes the state codes that
+   ``fsm_recode`` chose. The table below is that output. If the tile's
+   synthesis chose other codes, the proof fails.
+3. The script writes a miter of both blocks on shared inputs. Reset is held low
+   in the first cycle, and from the second on each of the 170 netlist flops
+   must equal the RTL register bit of the same name, each step flop must equal
+   ``step == code``, the step must hold one of its 13 codes, and all 17 outputs
+   must agree. A step that synthesis left binary is paired by name. A netlist
+   flop without an RTL register of its name stops the check.
+   ``tests/equiv/miter.tcl`` builds the miter on the cell functions of
+   the kit's SS Liberty files (R, L and SL) and stops on any cell left without
+   a function.
+4. SymbiYosys proves the miter by k-induction of depth 2 with Yices
+   (``tests/equiv/ctrl.sby``, task ``prove``). Only a completed proof passes.
+   If the base case holds and the induction step fails, the result is
+   undecided and the check fails. It then runs the ``bmc`` task for 20 cycles
+   from reset, so that you can tell a real difference from an induction that
+   is too weak.
+
+.. list-table:: Step codes of the current netlist
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Netlist flop
+     - RTL step
+     - State
+   * - ``step[0]``
+     - 0
+     - ``T_IDLE``
+   * - ``step[1]``
+     - 8
+     - ``T_SCALE_1``
+   * - ``step[2]``
+     - 4
+     - ``T_WAIT_Q``
+   * - ``step[3]``
+     - 12
+     - ``T_COEF_END``
+   * - ``step[4]``
+     - 2
+     - ``T_CORR_Q``
+   * - ``step[5]``
+     - 10
+     - ``T_PROJ_END``
+   * - ``step[6]``
+     - 6
+     - ``T_NORM_B``
+   * - ``step[7]``
+     - 1
+     - ``T_CORR_P``
+   * - ``step[8]``
+     - 9
+     - ``T_PROJ``
+   * - ``step[9]``
+     - 5
+     - ``T_NORM_A``
+   * - ``step[10]``
+     - 3
+     - ``T_WAIT_P``
+   * - ``step[11]``
+     - 11
+     - ``T_COEF``
+   * - ``step[12]``
+     - 7
+     - ``T_SCALE_0``
+
+Run the proof with::
+
+    make rtl-ctrl-proof
+
+It takes about 10 seconds and two processes. Results and logs go to
+``build/equiv``. ``EQUIV_NETLIST`` names another netlist, ``EQUIV_TIMEOUT``
+limits each tool run (600 s), and ``EQUIV_OPTIONS`` passes ``--rtl`` for a
+copy of the RTL or ``--step-by-name`` for the pairing that sign-off uses.
+
+The proof leaves these to the ``rtl`` check and to other checks:
+
+* every register outside ``u_ctrl``, among them the merged ones (``mem_ren``
+  into ``u_mem.tag_valid_1``, the sign copies of ``u_beam.rounded``, the
+  operation tags of ``u_pass`` into ``issue_tag``, ``u_corr.mul_a[18]`` and
+  ``u_cordic.mul_b[17]``) and the registers that they feed. None of them is
+  proved here.
+* the final netlist. The proof reads the synthesized netlist, and sign-off's
+  ``equiv`` check proves the final netlist equal to it (5 of 5 items in run
+  ``tile_signoff_dff168a``).
+* how ``u_ctrl`` is connected in the tile, the scan path added after
+  synthesis, and any start without reset.
+
+The inputs of the block are free in the proof, so it holds for every input
+sequence, not only for those that the tile produces.
+
+.. list-table:: Runs of ``make rtl-ctrl-proof`` (control block RTL of 9b597c1)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Input
+     - Result
+   * - ``build/csi_tile/synth/csi_tile.v``
+     - 170 of 170 flops paired, base case and induction pass, successful
+       proof by k-induction in 4 s (10 s in all), PASS
+   * - The same, with ``EQUIV_OPTIONS=--step-by-name``
+     - 161 flops paired, ``step[4]`` to ``step[12]`` free. The base case
+       fails at cycle 1 on ``step[0]``, and the induction on 23 assertions
+       (``coef_group[1]``, ``coef_layer``, ``coef_pol``, ``pass_coef[0]`` to
+       ``[15]``, ``slot``, ``step[0]``, ``step[3]`` and the output
+       ``pass_coef``), FAIL
+   * - A copy of the netlist with NAND2 ``_1717_`` of ``u_ctrl`` changed to
+       AND2
+     - base case passes, induction fails on ``slot_first[0]`` (undecided),
+       ``bmc`` fails on it at cycle 2, FAIL
+   * - A copy of the netlist with the names of ``step[1]`` and ``step[2]``
+       swapped
+     - induction fails on ``step[1]`` and ``step[2]``, ``bmc`` fails on both
+       at cycle 8, FAIL
+   * - A copy of the RTL that resets ``credits`` to 3 instead of 4
+     - base case fails at cycle 1 on ``credits[0]`` to ``[2]``, FAIL
+   * - No netlist
+     - ``netlist ... is missing``, FAIL
+   * - ``sby`` not on the path
+     - ``missing tools: sby``, FAIL
+   * - ``EQUIV_TIMEOUT=3``
+     - ``yosys timed out after 3 s`` while building the miter, FAIL
+
+
 Seen to fail
 ============
 

@@ -57,5 +57,5 @@ targets-check:
 	if [ $$status = 0 ]; then echo "targets-check: PASS"; else echo "targets-check: FAIL"; exit 1; fi
 
 # Every check above
-project-checks-physical: scan-tile scan-top four-state targets-check
+project-checks-physical: scan-tile scan-top four-state targets-check rtl-ctrl-proof
 	@echo "project-checks-physical: PASS"
