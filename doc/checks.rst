@@ -30,6 +30,10 @@ run each one alone.
      - ``scripts/check_targets.tcl``, ``scripts/check_ir_split.py``
      - tile utilization, channels between tiles, SLVT share of each level, and
        the IR-drop split between the levels
+   * - ``rtl-ctrl-proof``
+     - ``tests/equiv/ctrl_proof.py``
+     - the synthesized tile's control block equals ``csi_tile_ctrl`` by
+       induction, in place of sign-off's RTL comparison for that block
 
 Every target prints its progress and ends with a ``PASS`` or ``FAIL`` line,
 and it exits nonzero on a miss. A missing tool, netlist, database, report or
