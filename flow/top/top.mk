@@ -130,8 +130,14 @@ $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/cts.inputs
 $(TOP_BUILD)/route.inputs: $(TOP_BUILD)/6_cts.odb $(TOP_SDC) flow/top/route.tcl flow/top/corners.tcl flow/top/constraints.tcl flow/top/regions.tcl top-force
 	$(call top_checksum,$(TOP_TILE_CORNERS))
 
-$(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/route.inputs
+$(TOP_BUILD)/7_global.odb: $(TOP_BUILD)/route.inputs
 	$(call top_stage,route)
+
+$(TOP_BUILD)/droute.inputs: $(TOP_BUILD)/7_global.odb flow/top/droute.tcl flow/top/corners.tcl top-force
+	$(top_checksum)
+
+$(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/droute.inputs
+	$(call top_stage,droute)
 
 # Hand-off views
 $(TOP_BUILD)/final.inputs: $(TOP_BUILD)/9_eco.odb $(TOP_SDC) flow/top/final.tcl flow/top/corners.tcl flow/top/constraints.tcl top-force
@@ -173,8 +179,9 @@ top-pdn: $(TOP_BUILD)/4_pdn.odb
 top-place: $(TOP_BUILD)/5_place.odb
 top-route-check: $(TOP_BUILD)/route_check.rpt
 
-.PHONY: top-cts top-route top-final top-gds
+.PHONY: top-cts top-groute top-route top-final top-gds
 top-cts: $(TOP_BUILD)/6_cts.odb
+top-groute: $(TOP_BUILD)/7_global.odb
 top-route: $(TOP_BUILD)/8_route.odb
 top-final: $(TOP_BUILD)/final/csi_top.def
 top-gds: $(TOP_BUILD)/final/csi_top.gds

@@ -1,0 +1,60 @@
+# Top detailed routing
+
+set build $::env(TOP_BUILD)
+read_db $build/7_global.odb
+source [file join [file dirname [info script]] corners.tcl]
+set block [ord::get_db_block]
+set report $build/route.rpt
+
+# judge the global route
+# Detailed routing starts only with no overflow and setup within 25 ps and
+# hold met on the global routes. TOP_TRIAL_ROUTE=1 routes in detail past the
+# gate, for a trial layout that the sign-off checks can read while timing is
+# still open.
+set file [open $report]
+set text [read $file]
+close $file
+if { ![regexp {overflow markers (\d+)} $text -> markers]
+     || ![regexp {setup WNS (\S+) ps, TNS \S+ ps, hold WNS (\S+) ps} $text -> setup hold] } {
+  error "no global route figures in $report"
+}
+if { $markers > 0 || $setup < -25.0 || $hold < 0.0 } {
+  if { ![info exists ::env(TOP_TRIAL_ROUTE)] || $::env(TOP_TRIAL_ROUTE) ne "1" } {
+    error "global route not ready for detailed routing"
+  }
+  puts "global route: not ready, routed in detail as a trial"
+}
+set_routing_layers -signal M2-M7 -clock M5-M7
+
+# route in detail on twelve threads
+# The router stops after ten passes. In the last trial the violations fell
+# from 13,095 to 203 in twelve passes and then stayed, at three to four
+# minutes a pass, and the ECO stage routes again on what is left. The
+# router writes its violations every fourth pass too.
+set_thread_count 12
+detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 10 \
+  -drc_report_iter_step 4 -verbose 1
+
+# fill the rows
+# Fill cells carry no metal beyond the rails, so they go in after routing.
+# Each flavour's rows take fillers of their own implant.
+filler_placement [concat {*}[lmap flavour {R L SL} { list FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour }]]
+global_connect
+check_placement
+write_db $build/8_route.odb
+
+# report what the router left
+set violations 0
+if { [file exists $build/route_drc.rpt] } {
+  set file [open $build/route_drc.rpt]
+  set violations [regexp -all -line {^violation type} [read $file]]
+  close $file
+}
+set file [open $report a]
+puts $file "detailed route: $violations violations"
+close $file
+puts "detailed route: $violations violations"
+
+# save a small picture of the routed top
+save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $build/top_route.png
