@@ -5,8 +5,8 @@ set final $build/final
 set platform $::env(PLATFORM_DIR)
 file mkdir $final
 
-# start from the ECO database
-set source $build/9_eco.odb
+# start from the ECO database, or from the routed one
+set source $build/$::env(TOP_FINAL_SOURCE).odb
 puts "final: views from $source"
 read_db $source
 source [file join [file dirname [info script]] corners.tcl]

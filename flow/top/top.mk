@@ -45,7 +45,7 @@ endef
 TOP_RUN = env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(TOP_PLATFORM) TOP_BUILD=$(TOP_ROOT)/$(TOP_BUILD) \
 	TOP_NETLIST=$(TOP_ROOT)/$(TOP_NETLIST) TOP_TILE_LEF=$(abspath $(TOP_TILE_LEF)) \
 	TOP_TILE_LIB=$(abspath $(TOP_TILE_LIB)) TOP_TILE_VIEWS=$(TOP_ROOT)/$(TOP_TILE_VIEWS) \
-	TOP_SDC=$(TOP_ROOT)/$(TOP_SDC) TOP_TRIAL_ROUTE=$(TOP_TRIAL_ROUTE) \
+	TOP_SDC=$(TOP_ROOT)/$(TOP_SDC) TOP_TRIAL_ROUTE=$(TOP_TRIAL_ROUTE) TOP_FINAL_SOURCE=$(TOP_FINAL_SOURCE) \
 	openroad -no_init -exit -threads $(TOP_THREADS)
 
 define top_stage
@@ -140,7 +140,12 @@ $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/droute.inputs
 	$(call top_stage,droute)
 
 # Hand-off views
-$(TOP_BUILD)/final.inputs: $(TOP_BUILD)/9_eco.odb $(TOP_SDC) flow/top/final.tcl flow/top/corners.tcl flow/top/constraints.tcl top-force
+# The hand-off starts from the ECO database, or from the routed one with
+# TOP_ECO=0, for a first layout while the ECO is still open.
+TOP_ECO ?= 1
+TOP_FINAL_SOURCE := $(if $(filter 0,$(TOP_ECO)),8_route,9_eco)
+
+$(TOP_BUILD)/final.inputs: $(TOP_BUILD)/$(TOP_FINAL_SOURCE).odb $(TOP_SDC) flow/top/final.tcl flow/top/corners.tcl flow/top/constraints.tcl top-force
 	$(call top_checksum,$(TOP_TILE_CORNERS))
 
 $(TOP_BUILD)/final/csi_top.def: $(TOP_BUILD)/final.inputs
