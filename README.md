@@ -65,11 +65,11 @@ limits state.
 | Tile clock insertion and skew | 350 ps, 80 ps | 216 to 268 ps mean at SS, spread 52 ps; signoff 249 ps latency, 52 ps skew | tile_route_2, signoff run |
 | Tile routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS pass | signoff run of `csi_tile` |
 | Tile static IR drop | 0.5% | 0.28% (1.9 mV) at 10.8 mW | signoff run of `csi_tile` |
-| Top setup at SS | no violation | -107.5 ps after the clock tree, -197.1 ps at global route (**miss**, loader bus to `u_tile_7`) | top_cts_1, top_route_6 |
-| Top hold at FF | no violation | -9.8 ps after the clock tree, -61.1 ps at global route (**miss**) | top_cts_1, top_route_6 |
-| Top clock insertion and skew | 595 ps, 100 ps | 410 to 746 ps on the placement estimate (**miss**) | top_cts_1 |
+| Top setup at SS | no violation | -88.6 ps at global route after repair (**miss**, quantizer adder chain); the loader bus to `u_tile_7` (-197.1 ps in top_route_6) no longer limits | top_route_8 |
+| Top hold | no violation | -10.7 ps after the clock tree, -50.4 ps at global route on a scan shift path (**miss**) | top_cts_2, top_route_8 |
+| Top clock insertion and skew | 595 ps, 100 ps | top registers 378 to 461 ps (one AXI reset register at 531 ps), tile pins 200 to 223 ps, on the clock-tree estimate; not measured flat on a routed top | top_cts_2 |
 | Top outline | near 4:1 | die 744.444 x 177.930 um, core 740.124 x 173.61 um (4.18:1), 65.7% after the clock tree | top_cts_1 |
-| Top global route overflow | none | 2 edges over by one track (**miss**) | top_route_6 |
+| Top global route overflow | none | 2 edges over by one track beside the 256x64 memory (**miss**) | top_route_8 |
 | Channels between tiles | at most 10 um | 5.98 to 6.03 um | project check on the top's clock-tree database |
 | SLVT share | at most 32% of cells | tile 20.4%, top 16.7% | signoff run of `csi_tile`, project check on top_cts_1 |
 | Static IR drop, top and split | 1.5%, 2% in all | not run (no routed top) | |
