@@ -16,11 +16,13 @@ port and the AXI4-Lite registers.
 chain and scan pins on the west and east edges, SRAM port and clock on the south edge,
 routed on M2 to M5 with no violation. Drawn by `make tile-picture`.*
 
-<img src="doc/images/csi_top_place.png" width="600" alt="csi_top after global placement">
+<img src="doc/images/csi_top_route.png" width="800" alt="csi_top after detailed routing">
 
-*`csi_top` after global placement (run top_place_5, RTL 325f439): 744.4 x 177.9 um,
-the eight tiles along the north edge with the keep-out between `u_tile_4` and
-`u_tile_5`, each tile's SRAM below it, and the 256x64 and 64x28 at the east end.*
+*`csi_top` after detailed routing (run top_route_9, flow 2ed1d8f to 675819e):
+744.4 x 177.9 um, the eight tiles along the north edge with the keep-out
+between `u_tile_4` and `u_tile_5`, each tile's SRAM below it, the loader's bus
+register in the middle of the band, and the 256x64, 64x28 and the dense
+accumulator, selector and quantizer logic at the east end.*
 
 The design is **not signed off**. The tile is routed to GDS with its abstract,
 three Liberty views, netlist, SPEF and SDC, and its full sign-off run fails only
