@@ -46,3 +46,7 @@ tile_route_2,csi_tile,9b597c1,detailed route,42946,5637.8,61.7,20.4,0.0,7.0,0,0,
 top_route_6,csi_top,45e51e1,global route,,,,-197.1,-11691.1,-61.1,2,,top_route_65b5f77.rst
 tile_signoff_2,csi_tile,dff168a,sign-off,42946,5637.8,61.7,21.0,0.0,7.0,0,0,tile_signoff_dff168a.rst
 top_route_7,csi_top,45e51e1,detailed route (stopped),,,,,,,2,203,top_droute_851f6ef.rst
+top_place_9,csi_top,dff168a,place,23506,3466.9,,-273.6,-8731.9,,,,top_clock_2ed1d8f.rst
+top_cts_2,csi_top,dff168a,clock tree,25588,3734.0,65.5,-293.9,-14317.1,-10.7,,,top_clock_2ed1d8f.rst
+top_route_8,csi_top,dff168a,global route,,,,-88.6,-1387.5,-50.4,2,,top_clock_2ed1d8f.rst
+top_route_9,csi_top,dff168a,detailed route,25875,3776.4,65.6,-104.7,-887.8,-52.2,,246,top_clock_2ed1d8f.rst

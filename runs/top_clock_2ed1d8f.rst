@@ -67,9 +67,49 @@ shift path in the wideband queue, whose gated branch read 559 ps on the
 global routes against 415 ps for the register before it. The two overflow
 markers are single vertical edges at x = 705.7 um beside the 256x64 memory.
 
+Detailed route and hand-off
+===========================
+
+The detailed router (``flow/top/droute.tcl``, twelve threads, ten passes)
+went from 12,135 violations to 246 in 83 minutes (top_route_9)::
+
+    12135  2890  2690  554  381  313  254  250  246  246  246
+
+========================  ====  ====  ====  ====  ====
+Violation                 M2    M3    M4    M5    cuts
+========================  ====  ====  ====  ====  ====
+Metal spacing             0     2     11    97    0
+Short                     12    4     4     23    3
+End of line and keep-out  0     7     14    67    2
+========================  ====  ====  ====  ====  ====
+
+183 of them involve VDD, almost all on M5 at y = 50 to 56 um, in every
+tile's pin channel: the top's M5 straps end at the tile edge beside the
+tiles' M5 pins, and the wires into those pins break the end-of-line and
+spacing rules against the strap ends. Most of the rest lie in the 24 um
+channel between ``u_mem_port_7``'s memory and the 256x64 at x = 700 to
+720 um, where both memories' pins face the wideband logic and global routing
+already overflowed. Both need a floorplan change (straps kept out of the
+pin channel, and a wider or turned memory channel), not more router passes.
+
+The hand-off stage, run from the routed database with ``TOP_ECO=0``,
+extracted the wires and gave::
+
+    final: setup WNS -104.7 ps, TNS -887.8 ps at SS
+    final: hold WNS -52.2 ps, TNS -4309.1 ps at FF
+
+The worst setup path is now ``ch_data`` into the loader's bus register at
+the midpoint: the quarter-scaling logic and 350 um of wire with one long
+unbuffered segment (365 ps slew at the register) take 566 ps of the 600 ps
+that the port budget leaves. The worst hold paths are scan shift paths
+(``SI``) in the wideband queue. The top has 25,875 cells and 3,776 um2 of
+cell area besides the memories, taps and fill, and 65.6% of the core is
+used.
+
 Not run
 =======
 
-The AXI reset register sits beside its port in the middle of the south
-edge, 270 um from the AXI tree. The ECO stage moves it to the AXI slave; the
-placement does not guide it yet.
+The ECO stage (``flow/top/eco.tcl``: hold and setup repair on the
+extracted wires, and moving the AXI reset register from the middle of the
+south edge to the AXI slave) was not run on this layout, so the AXI reset
+register is still clocked about 130 ps after the other AXI registers.

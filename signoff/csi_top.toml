@@ -35,6 +35,16 @@ lef = "build/csi_tile/csi_tile.lef"
 gds = "build/csi_tile/final/csi_tile.gds"
 lib = { slow = "build/csi_tile/views/csi_tile_slow.lib", typical = "build/csi_tile/views/csi_tile_typical.lib", fast = "build/csi_tile/views/csi_tile_fast.lib" }
 
+[[allow]]
+what = "constant_output"
+names = ["rpt_data[28]", "rpt_data[29]", "rpt_data[30]", "rpt_data[31]", "s_axi_bresp", "s_axi_rresp"]
+reason = "report words use bits 27 to 0 only (interface guide, report word formats), and the AXI slave answers every access with OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "the registers are 16 bits wide at word-aligned addresses, so the byte offset, the upper half of the write data and its strobes are not used"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
