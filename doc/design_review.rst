@@ -285,7 +285,8 @@ trees, routing, IR drop and timing models have not been run yet.
        loader's logic, its status registers and the RTL are unchanged, so the
        bus keeps its one cycle and the hold and slot logic keep their timing.
      - Top setup report at SS after global route
-     - open: on the routed top (top_route_9) no path to a tile's ``ld_``
-       pin is among the failing ones, but the channel input now reaches the
+     - open: on the routed top's extracted wires (top_route_9) every path to
+       a tile's ``ld_`` or ``cfg_`` pin meets setup at SS by at least 69.7 ps
+       and hold at FF by at least 85.6 ps, but the channel input now reaches the
        bus register with 104.7 ps too little, over 350 um of wire with one
        unbuffered segment; the ECO stage has not run on it yet
