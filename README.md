@@ -26,10 +26,15 @@ accumulator, selector and quantizer logic at the east end.*
 
 The design is **not signed off**. The tile is routed to GDS with its abstract,
 three Liberty views, netlist, SPEF and SDC, and its full sign-off run fails only
-on tile-level mutants and on the RTL-to-netlist comparison (both listed in
-`signoff/pending`). The top has its clock tree and a global route, but misses
-setup by 197 ps and its clock insertion limit, and it has no routed GDS or
-sign-off run yet.
+on tile-level mutants that no port can see at `CMUL_COUNT` 1 and on the
+RTL-to-netlist comparison, which pairs a recoded state register wrongly (a
+`tool:` row; the project's `rtl-ctrl-proof` stands in for that block). The top
+is routed to GDS with a drawn clock trunk shared by tiles and registers. Its
+checks were run as five partial sign-off runs: logic, placement, macros, grid,
+power, bench, coverage, SDC, constraints and exceptions pass, and setup
+(-125.7 ps), hold (-52.2 ps), slew, one clock pin, 246 router violations and 10
+LVS shorts are open until the ECO stage and a floorplan change
+(`signoff/pending`).
 
 The RTL is frozen. From here on an RTL change needs a reason from a report, a
 review or a failing test, and the commit names it.
@@ -67,8 +72,8 @@ limits state.
 | Tile clock insertion and skew | 350 ps, 80 ps | 216 to 268 ps mean at SS, spread 52 ps; signoff 249 ps latency, 52 ps skew | tile_route_2, signoff run |
 | Tile routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS pass | signoff run of `csi_tile` |
 | Tile static IR drop | 0.5% | 0.28% (1.9 mV) at 10.8 mW | signoff run of `csi_tile` |
-| Top setup at SS | no violation | -88.6 ps at global route after repair (**miss**, quantizer adder chain); the loader bus to `u_tile_7` (-197.1 ps in top_route_6) no longer limits | top_route_8 |
-| Top hold | no violation | -10.7 ps after the clock tree, -50.4 ps at global route on a scan shift path (**miss**) | top_cts_2, top_route_8 |
+| Top setup at SS | no violation | -125.7 ps at sign-off, 51 endpoints (**miss**, channel input to the loader's bus register); the loader bus to the tiles meets by 69.7 ps or more | signoff timing of `csi_top`, top_route_9 |
+| Top hold | no violation | -52.2 ps at SS, -44.9 ps at FF at sign-off on scan shift paths in the wideband queue (**miss**) | signoff timing of `csi_top`, top_route_9 |
 | Top clock insertion and skew | 595 ps, 100 ps | top registers 378 to 461 ps (one AXI reset register at 531 ps), tile pins 200 to 223 ps, on the clock-tree estimate; not measured flat on a routed top | top_cts_2 |
 | Top outline | near 4:1 | die 744.444 x 177.930 um, core 740.124 x 173.61 um (4.18:1), 65.7% after the clock tree | top_cts_1 |
 | Top global route overflow | none | 2 edges over by one track beside the 256x64 memory (**miss**) | top_route_8 |
@@ -76,7 +81,7 @@ limits state.
 | SLVT share | at most 32% of cells | tile 20.4%, top 16.7% | signoff run of `csi_tile`, project check on top_cts_1 |
 | Static IR drop, top and split | 1.5%, 2% in all | not run (no routed top) | |
 | Timing models within 10 ps of flat | 10 ps | not run on a routed top; 158 ps worst on placement estimates | project check, estimated top |
-| Top routing, GDS, sign-off | clean | not done: a detailed-route trial stopped at 203 violations after 12 passes (**miss**) | top_route_7 |
+| Top routing, GDS, sign-off | clean | routed to GDS with 246 router violations and 10 LVS shorts (**miss**); setup -125.7 ps and hold -52.2 ps at sign-off before the ECO stage (**miss**) | top_route_9, signoff runs of `csi_top` by group |
 
 The open items stand in `signoff/pending` with their figures, and the design
 review's status column gives the state of each finding.
