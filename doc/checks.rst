@@ -122,6 +122,11 @@ Verilator's build. Results and logs go to ``build/scan/tile`` and
    * - The same netlist, with those 18 instances renamed in a copy
      - as on the placed top
      - PASS
+   * - Top, ``build/csi_top/final/csi_top.v`` of top_route_9, with the
+       tile's final netlist in every tile
+     - 0 to 3: 8,512 flops each; 4 and 5: 2,264 flops each; none inverted;
+       38,576 flops on chains
+     - PASS
 
 Note that chains 4 and 5 of the top are stitched by location only, so they
 pass between the ``axi_aclk`` and ``clk`` flip-flops of the top without a
@@ -426,7 +431,8 @@ Each check was run once on a bad input and failed as shown.
 Not run yet
 ===========
 
-The tile's final netlist and database have been checked. The top's final
-database and netlist and the sign-off reports with IR-drop figures do not exist
-yet, so ``make scan-top`` and ``make targets-check`` with their defaults fail
-on the missing files. The four-state check runs on the RTL only.
+The tile's and the top's final netlists have been checked by the scan shift
+simulation (top_route_9 for the top). ``make targets-check`` reads the top's
+sign-off report, which this session's partial runs wrote to folders of their
+own, so it has not been run on the routed top. The four-state check runs on
+the RTL only.
