@@ -106,6 +106,25 @@ that the port budget leaves. The worst hold paths are scan shift paths
 cell area besides the memories, taps and fill, and 65.6% of the core is
 used.
 
+Sign-off
+========
+
+The top's checks were run on this layout as five partial runs side by side
+(``signoff run signoff/csi_top.toml --only GROUP``, for drc, logic, timing,
+layout with lvs, and function with project), not as one whole run::
+
+    FAIL  setup/func/SS: -0.12567 ns, ch_data[47] to u_loader/ld_data[45]$_DFF_P_/D; 51 of 11988 endpoints miss
+    FAIL  hold/func/SS: -0.052246 ns, u_wideband/op1_power[36]$_DFF_P_/QN to u_wideband/g_entry[8].word[36]$_DFF_P_/SI
+    FAIL  clocks slew/func/TT: 89.895 ps (at most 60), axi_rst_n_q$_DFF_P_/CLK
+    FAIL  lvs shorts: 10 shorts
+    FAIL  ir drop/VSS: 4.9321 % (at most 1.5), 34.5 mV at u_quant/u_sram/u_macro
+
+Lock, design, bench, coverage, size, structure, equiv, rtl, crossings,
+placement, macros, grid, power, corners, parasitics, sdc, constrained and
+exceptions pass. Gate simulation fails at the first edge on an assertion in
+the tiles' RTL model (``csi_tile_mem.sv`` line 177). The scan shift check
+passes on the routed netlist (six chains).
+
 Not run
 =======
 
