@@ -62,7 +62,7 @@ limits state.
 | Report time at two multipliers | 28,000 cycles | 20,488 (40,976 at `CMUL_COUNT` 1) | signoff bench, RTL dff168a |
 | Testbench runs | all pass | 7 of 7 pass at both levels, and on the tile's synthesized and final netlists from four starts | signoff bench and gatesim, RTL dff168a |
 | Coverage | 90% of lines and branches | tile 100% and 100%, top 99.9% and 99.9% (exclusions in `doc/verification.rst`) | signoff coverage, RTL dff168a |
-| Mutants, whole design | 85% of 30, 70% of 20 control | 100% and 90% | signoff mutants from `csi_top`, RTL 45e51e1 |
+| Mutants, whole design | 85% of 30, 70% of 20 control | 100% and 90% | signoff mutants of `csi_top`, RTL dff168a with bench 68175e8 |
 | Mutants, tile draw | 85% of 30, 70% of 20 control | 80% and 85% (**miss**, survivors unreachable at the ports with `CMUL_COUNT` 1) | signoff mutants of `csi_tile`, RTL dff168a with bench 68175e8 |
 | Tile cells | about 26,000 | 40,442 synthesized, 42,946 routed, with `CMUL_COUNT` at its minimum of 1 | signoff run of `csi_tile` |
 | Top logic cells | about 14,000 | 22,000 synthesized, 26,836 after the clock tree | top_synth_5, top_cts_1 |
@@ -79,7 +79,7 @@ limits state.
 | Top global route overflow | none | 2 edges over by one track beside the 256x64 memory (**miss**) | top_route_8 |
 | Channels between tiles | at most 10 um | 5.98 to 6.03 um | project check on the top's clock-tree database |
 | SLVT share | at most 32% of cells | tile 20.4%, top 16.7% | signoff run of `csi_tile`, project check on top_cts_1 |
-| Static IR drop, top and split | 1.5%, 2% in all | not run (no routed top) | |
+| Static IR drop, top and split | 1.5%, 2% in all | top 3.93% on VDD and 4.93% on VSS at the quantizer's 64x28 memory (**miss**), tile 0.28% | signoff layout run of `csi_top` on top_route_9 |
 | Timing models within 10 ps of flat | 10 ps | not run on a routed top; 158 ps worst on placement estimates | project check, estimated top |
 | Top routing, GDS, sign-off | clean | routed to GDS with 246 router violations and 10 LVS shorts (**miss**); setup -125.7 ps and hold -52.2 ps at sign-off before the ECO stage (**miss**) | top_route_9, signoff runs of `csi_top` by group |
 
