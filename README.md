@@ -31,10 +31,11 @@ RTL-to-netlist comparison, which pairs a recoded state register wrongly (a
 `tool:` row; the project's `rtl-ctrl-proof` stands in for that block). The top
 is routed to GDS with a drawn clock trunk shared by tiles and registers. Its
 checks were run as five partial sign-off runs: logic, placement, macros, grid,
-power, bench, coverage, SDC, constraints and exceptions pass, and setup
-(-125.7 ps), hold (-52.2 ps), slew, one clock pin, 246 router violations and 10
-LVS shorts are open until the ECO stage and a floorplan change
-(`signoff/pending`).
+power, bench, coverage, mutants, goals, SDC, constraints and exceptions pass.
+Setup (-125.7 ps), hold (-52.2 ps), slew and one clock pin wait for the ECO
+stage; 246 router violations, 10 LVS shorts and an IR drop of 4.9% need a
+floorplan change; gate simulation stops on an assertion in the tile's RTL,
+and the DRC run had not ended at this landing (`signoff/pending`).
 
 The RTL is frozen. From here on an RTL change needs a reason from a report, a
 review or a failing test, and the commit names it.
