@@ -149,8 +149,9 @@ trees, routing, IR drop and timing models have not been run yet.
        top's registers at 378 to 460 ps (mean 415 ps) and the tiles' flops at
        their pin plus 187 to 250 ps. Global routing moved some leaves: a
        gated branch of the wideband queue reads 559 ps against 415 ps for the
-       register before it (top_route_8). Flat figures on the routed top are
-       in the README's targets.
+       register before it (top_route_8). Sign-off's clock check of the routed
+       top (top_route_9) fails only on the slew at the AXI reset register;
+       latency and skew across the hierarchy have not been measured flat.
    * - R11
      - Hold at the SRAM inputs: a 50 ps typical-only hold plus the 10%
        derate against 42 ps of clock-to-output at FF needs one or two delay
@@ -164,8 +165,9 @@ trees, routing, IR drop and timing models have not been run yet.
        where it leads the registers that take the read data by about 70 ps.
        On the clock-tree estimate of top_cts_2 the lead is 54 to 116 ps,
        since a memory's buffer can only join a tree net that passes nearby;
-       the hold at the memory pins after routing is in the README's
-       targets.
+       on the routed top the ten worst hold paths of sign-off at FF
+       (top_route_9) are scan paths in the wideband queue, none at a memory
+       pin; the other failing endpoints were not listed one by one.
    * - S1
      - The rows of the rotated matrix are sigma times the conjugate of the
        right singular vector, so projecting them with b^H as if they were the
