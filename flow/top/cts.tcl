@@ -247,14 +247,33 @@ proc mean_arrival {pins} {
 # each earlier group gets buffers ahead of its gate, its tap or its tile pin
 # while it is more than 15 ps early. A buffer adds 15 to 35 ps, so a closer
 # bound would overshoot.
-set groups {}
+#
+# Sibling clock gates, whose names differ only in their indices, form one
+# group and share its buffers. Lined up one by one, the wideband queue's
+# sixteen entry gates each got buffers of their own within the 15 ps bound,
+# each placed at its gate, and once routed the entries' mean arrivals spread
+# over 30 ps at SS (429 to 459 ps, top_route_11). The scan chain runs from
+# one entry's bit to the same bit of another entry, so that spread made 1,149
+# of the queue's shift paths miss hold and take a buffer each in the densest
+# part of the band.
+set families [dict create]
 foreach inst [$block getInsts] {
   if { [string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] ne "NULL" } {
     set pins [flops_below [[$inst findITerm GCLK] getNet] 0]
     if { [llength $pins] } {
-      lappend groups [list gate [$inst getName]/CLK $pins]
+      dict lappend families [regsub -all {\\?\[[0-9]+\\?\]} [$inst getName] {[*]}] [$inst getName]/CLK $pins
     }
   }
+}
+set groups {}
+dict for {family members} $families {
+  set gate_pins {}
+  set pins {}
+  foreach {gate_pin flops} $members {
+    lappend gate_pins $gate_pin
+    lappend pins {*}$flops
+  }
+  lappend groups [list gate $gate_pins $pins]
 }
 foreach index $flop_taps {
   lappend groups [list flops clk_tapf_$index/A [flops_below [$block findNet clk_tapf_${index}_output] 0]]
@@ -276,28 +295,73 @@ foreach group $groups {
 }
 puts [format "cts: tile insertion %.1f to %.1f ps, %d groups, the latest at %.1f ps" \
   $tile_early $tile_late [llength $groups] $aim]
+# Remove the builder's clock buffers that drive nothing once sibling gates
+# have left their leaves.
+proc prune_clock_leaves {} {
+  set block [ord::get_db_block]
+  set removed 1
+  while { $removed } {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if { ![string match clkbuf_* [$inst getName]] } {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if { $output ne "NULL" && [llength [$output getITerms]] > 1 } {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if { $output ne "NULL" } {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+    }
+  }
+}
 set inserted 0
+set joins 0
 foreach group $groups {
   lassign $group kind pin pins
+  # Sibling gates hang on different leaves of the builder's tree. They move
+  # to one net of their own, driven from the first gate's leaf by a buffer
+  # at their centre, so that every later buffer serves them all.
+  if { $kind eq "gate" && [llength $pin] > 1 } {
+    set iterms [lmap one $pin {[$block findInst [string range $one 0 [expr {[string last / $one] - 1}]]] findITerm CLK}]
+    set joined [place_buffer clock_join_$joins BUFx4_ASAP7_75t_L [[lindex $iterms 0] getNet] {*}[centre $iterms]]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $joined
+    }
+    prune_clock_leaves
+    estimate_parasitics -placement
+    incr joins
+  }
   set before [group_mean $group]
   set late $before
   set added 0
   while { $late < $aim - 15.0 && $added < 12 } {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    set insts [lmap one $pin {$block findInst [string range $one 0 [expr {[string last / $one] - 1}]]}]
+    set inst [lindex $insts 0]
     if { $kind eq "tile" } {
       set location [list [tile_pin_x [string range $pin 7 7]] [expr {[microns [[$inst getBBox] yMin]] - 4.0}]]
+    } elseif { [llength $insts] > 1 } {
+      set location [centre [lmap one $insts {$one findITerm CLK}]]
     } else {
       set location [list [microns [lindex [$inst getLocation] 0]] [microns [lindex [$inst getLocation] 1]]]
     }
-    set cell [expr {$aim - $late > 30.0 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
-    insert_buffer -load_pins [get_pins $pin] -buffer_cell $cell -location $location \
+    # A buffer shared by several gates drives their wire too, so it is never
+    # the smallest.
+    set cell [expr {$aim - $late > 30.0 || [llength $pin] > 1 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+    insert_buffer -load_pins [lmap one $pin {get_pins $one}] -buffer_cell $cell -location $location \
       -buffer_name clock_delay_$inserted
     incr added
     incr inserted
     set late [group_mean $group]
   }
   if { $added } {
-    puts [format "cts: %-5s %-45s %6.1f -> %6.1f ps after %d buffers" $kind $pin $before $late $added]
+    puts [format "cts: %-5s %-45s %6.1f -> %6.1f ps after %d buffers" $kind \
+      "[lindex $pin 0][expr {[llength $pin] > 1 ? " and [expr {[llength $pin] - 1}] more" : ""}]" \
+      $before $late $added]
   }
 }
 estimate_parasitics -placement
@@ -464,10 +528,16 @@ foreach {inst name local x y iterms} $memory_buffers {
 # give the trunk a wide rule
 # Nets that drive only clock buffers run on M6 and M7 at twice the width and
 # spacing, which halves their resistance over the 300 um to the end tiles.
+# The builder's own nets below the taps (clknet_*) stay on the normal rule:
+# they are short, and with the wide rule the roots of the wideband queue's
+# sixteen entry trees, all starting near the queue's centre, took every
+# vertical track of one column of global routing cells at x = 674 um, and
+# the overflow left the router's incremental updates so slow that the route
+# stage's first repair made no step in 35 minutes (top_route_12, first try).
 create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
 set trunk_nets 0
 foreach net [$block getNets] {
-  if { [$net getSigType] ne "CLOCK" || [$net getITerms] eq "" } {
+  if { [$net getSigType] ne "CLOCK" || [$net getITerms] eq "" || [string match clknet_* [$net getName]] } {
     continue
   }
   set leaf 0

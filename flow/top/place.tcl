@@ -139,8 +139,14 @@ foreach tie {TIEHIx1_ASAP7_75t_R/H TIELOx1_ASAP7_75t_R/L} {
 # The global placer counts a hard blockage against the free area of every
 # region, which leaves the small regions none, so the keep-out's blockage is
 # lifted while it runs. The keep-out has no rows, so no cell can stay there.
+#
+# The target density is 45% and the placer inflates cells where its own
+# routing estimate is congested. At 60% the east region (33% used on the
+# whole) packed the wideband queue against its memory's pins: x 660 to
+# 723 um held 10,808 cells after repair while x 480 to 600 um was 8% used,
+# and every router violation, short and DRC marker of top_route_11 lay there.
 odb::dbBlockage_destroy $keepout_blockage
-global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+global_placement -timing_driven -routability_driven -density 0.45 -pad_left 1 -pad_right 1
 create_blockage -region $keepout_box
 
 # stitch chains 4 and 5 through the placed flops
