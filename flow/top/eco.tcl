@@ -24,54 +24,9 @@ remove_fillers
 set_routing_layers -signal M2-M7 -clock M5-M7
 global_route -start_incremental
 
-# move the AXI reset register beside the AXI slave
-# The placer left it beside its port in the middle of the south edge, 270 um
-# east of the AXI tree, whose leaf then reached it 130 ps after the other
-# AXI registers. Every register that it resets is in the AXI slave. It joins
-# the leaf net of the slave's read-valid register and the slave's region,
-# and the leaf buffers that drove only this register are removed.
+# The AXI reset register, which an earlier version of this stage moved to
+# the AXI slave, is placed there by the placement stage's west guide.
 set block [ord::get_db_block]
-set flop [$block findInst {axi_rst_n_q$_DFF_P_}]
-set anchor [$block findInst {u_axil/s_axi_rvalid$_SDFF_PN0_}]
-if { $flop eq "NULL" || $anchor eq "NULL" } {
-  error "no AXI reset register or AXI slave register to move it to"
-}
-set touched {}
-foreach iterm [$flop getITerms] {
-  if { [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND} } {
-    lappend touched [[$iterm getNet] getName]
-  }
-}
-set clock_pin [$flop findITerm CLK]
-set old_net [$clock_pin getNet]
-set new_net [[$anchor findITerm CLK] getNet]
-$clock_pin disconnect
-$clock_pin connect $new_net
-lappend touched [$new_net getName]
-set removed 0
-while { [llength [$old_net getITerms]] == 1 } {
-  set driver [[lindex [$old_net getITerms] 0] getInst]
-  if { ![string match BUF* [[$driver getMaster] getName]] } {
-    break
-  }
-  set input_net [[$driver findITerm A] getNet]
-  odb::dbInst_destroy $driver
-  odb::dbNet_destroy $old_net
-  set old_net $input_net
-  incr removed
-}
-lappend touched [$old_net getName]
-lassign [$anchor getLocation] anchor_x anchor_y
-$flop setLocation $anchor_x $anchor_y
-$flop setPlacementStatus PLACED
-[$anchor getGroup] addInst $flop
-foreach name [lsort -unique $touched] {
-  set net [$block findNet $name]
-  if { $net ne "NULL" && [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: moved the AXI reset register to the AXI slave, removed $removed leaf buffers"
 
 # Each cell's master and place before repair, so that only new, resized and
 # moved cells are legalised.
@@ -79,9 +34,12 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+# The margins cover the full route again below. Between a global route's
+# estimate and the detailed routes, the worst hold moved by 2 to 12 ps and
+# the worst setup by 1 to 23 ps (top_route_11, top_route_13), either way.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
-repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 20
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+repair_timing -setup -setup_margin 5 -repair_tns 0 -max_passes 20
 puts "eco: [adopt_region_cells] new cells joined the region they stand in"
 set locked {}
 foreach inst [$block getInsts] {

@@ -147,11 +147,13 @@ $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/droute.inputs
 	$(call top_stage,droute)
 
 # Hand-off views
-# The hand-off starts from the routed database, or from the ECO stage's with
-# TOP_ECO=1. The ECO stage routes the whole top again from guides (about as
-# long as the first detailed route) and is not in the default path: the
-# repair stage before detailed routing does its slew, setup and hold work.
-TOP_ECO ?= 0
+# The hand-off starts from the ECO stage's database, or from the routed one
+# with TOP_ECO=0. The ECO stage repairs on the routed wires' extraction and
+# routes the whole top again from guides (40 minutes on top_eco_2). On
+# top_route_13 it took hold at FF from -14.2 to +8.4 ps and the setup TNS
+# at SS from -1,189 to -547 ps, while the worst setup path moved from -67.8
+# to -79.7 ps.
+TOP_ECO ?= 1
 TOP_FINAL_SOURCE := $(if $(filter 0,$(TOP_ECO)),8_route,9_eco)
 
 $(TOP_BUILD)/final.inputs: $(TOP_BUILD)/$(TOP_FINAL_SOURCE).odb $(TOP_SDC) flow/top/final.tcl flow/top/corners.tcl flow/top/constraints.tcl top-force
