@@ -431,13 +431,15 @@ Each check was run once on a bad input and failed as shown.
 Last results
 ============
 
-On the routed top top_route_11 (RTL f00255d), ``make
-project-checks-physical TARGETS_TOP_REPORT=build/signoff/top_layout_2/report.json``
-gave: ``scan-tile`` PASS (four chains of 1,064 flops), ``scan-top`` PASS
-(four chains of 8,512 and two of 2,264 flops), ``four-state`` PASS (RTL),
-``rtl-ctrl-proof`` PASS, and ``targets-check`` FAIL on the tile's
-utilization (61.7% against 58%), the top's drop (2.403% against its 1.5%)
-and the sum (2.679% against 2%); channels (5.98 to 6.03 um) and SLVT shares
-(tile 20.4%, top 16.3%) pass. The top's report came from a partial sign-off
-run of the layout group, since no whole top run has been made. The
-four-state check runs on the RTL only.
+On the routed top top_eco_2 (RTL f00255d, flow 38d0cae), ``make scan-top
+scan-tile four-state rtl-ctrl-proof`` gave: ``scan-tile`` PASS (four chains
+of 1,064 flops), ``scan-top`` PASS (four chains of 8,512 and two of 2,264
+flops), ``four-state`` PASS (RTL) and ``rtl-ctrl-proof`` PASS; ``make
+targets-check``, on the report of the top's first whole sign-off run, FAIL
+on the tile's utilization (61.7% against 58%), the top's drop (2.384%
+against its 1.5%) and the sum (2.661% against 2%), with channels (5.98 to
+6.03 um) and SLVT shares (tile 20.4%, top 18.7%) passing. ``make
+project-checks-timing`` FAIL: flat SS func setup -80.7 ps (105 endpoints),
+hold met (+11.1 ps SS, +4.5 ps FF); model to flat up to +67.7 ps; clock
+skew across the hierarchy 139.5 ps at SS against 100 ps (93.0 ps at FF).
+The four-state check runs on the RTL only.

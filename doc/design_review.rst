@@ -294,7 +294,8 @@ trees, routing, IR drop and timing models have not been run yet.
        loader's logic, its status registers and the RTL are unchanged, so the
        bus keeps its one cycle and the hold and slot logic keep their timing.
      - Top setup report at SS after global route
-     - open: on the routed top's extracted wires (top_route_9) every path to
+     - held on top_eco_2 (see the end of this entry); on the routed top's
+       extracted wires (top_route_9) every path to
        a tile's ``ld_`` or ``cfg_`` pin meets setup at SS by at least 69.7 ps
        and hold at FF by at least 85.6 ps, but the channel input reached the
        bus register with 104.7 ps too little, over 350 um of wire with one
@@ -304,4 +305,9 @@ trees, routing, IR drop and timing models have not been run yet.
        worst path (top_route_10: -122.0 ps inside the quantizer; top_repair_1:
        -65.3 ps in the wideband queue). On the routed top_route_11 sign-off
        reads setup -64.7 ps, and the worst paths that its report lists at
-       SS lie in the wideband queue and the quantizer
+       SS lie in the wideband queue and the quantizer. On top_eco_2 (flow 38d0cae) the
+       first whole sign-off run reads setup -79.7 ps inside the quantizer
+       and hold met at every corner, and flat timing across the hierarchy
+       gives every tile ``ld_`` and ``cfg_`` pin at least 70.3 ps of setup
+       slack at SS and 169.8 ps of hold slack; the five worst setup paths
+       that the sign-off report lists at SS all end in the quantizer.

@@ -55,3 +55,9 @@ top_cts_3,csi_top,f00255d,clock tree,,,,-178.6,-18983.7,1.8,,,top_floorplan_a8ed
 top_route_10,csi_top,f00255d,global route,,,,-122.0,-2370.3,-34.8,0,,top_floorplan_a8edaa8.rst
 top_repair_1,csi_top,f00255d,hold repair and global route,,,,-65.3,-2009.5,-1.9,9,,top_floorplan_a8edaa8.rst
 top_route_11,csi_top,f00255d,detailed route,28109,4118.2,65.8,-64.7,-1772.7,-3.7,,347,top_floorplan_a8edaa8.rst
+top_place_11,csi_top,f00255d,place,23974,3516.4,,-370.2,-8770.9,,,,top_spread_e8bcf9b.rst
+top_cts_4,csi_top,f00255d,clock tree,,,,-381.9,-18122.6,4.8,,,top_spread_e8bcf9b.rst
+top_route_12,csi_top,f00255d,global route,,,,-82.2,-1800.7,-25.1,0,,top_spread_e8bcf9b.rst
+top_repair_2,csi_top,f00255d,hold repair and global route,,,,-90.3,-1874.4,-16.9,0,,top_spread_e8bcf9b.rst
+top_route_13,csi_top,f00255d,detailed route,,,,-67.8,-1189.3,-14.2,,0,top_spread_e8bcf9b.rst
+top_eco_2,csi_top,f00255d,ECO and detailed route,28096,4158.6,65.9,-79.7,-546.9,8.4,,0,top_spread_e8bcf9b.rst

@@ -18,30 +18,32 @@ routed on M2 to M5 with no violation. Drawn by `make tile-picture`.*
 
 <img src="doc/images/csi_top_route.png" width="800" alt="csi_top after detailed routing">
 
-*`csi_top` after detailed routing (run top_route_11, flow a8edaa8 to 8a076cd):
-744.4 x 177.9 um, the eight tiles along the north edge with the keep-out
-between `u_tile_4` and `u_tile_5`, each tile's SRAM below it, the loader's bus
-register in the middle of the band, and the 256x64, 64x28 and the dense
-accumulator, selector and quantizer logic at the east end, where the 347
-violations that the router left all lie. Drawn by the detailed route stage.*
+*`csi_top` after detailed routing (run top_route_13, flow e8bcf9b): 744.4 x
+177.9 um, the eight tiles along the north edge with the keep-out between
+`u_tile_4` and `u_tile_5`, each tile's SRAM below it, the loader's bus
+register in the middle of the band, and the accumulator, selector and
+quantizer logic spread over the east end from x = 480 um to the 256x64 and
+64x28 memories. The router left no violation. Drawn by the detailed route
+stage; the ECO stage after it (top_eco_2) changed 653 cells and routed again.*
 
 The design is **not signed off**. The tile is routed to GDS with its abstract,
 three Liberty views, netlist, SPEF and SDC; its last whole sign-off run ends
 OPEN, with 26 checks passed and two open: tile-level mutants that no port can
 see at `CMUL_COUNT` 1, and the RTL-to-netlist comparison, which pairs a
 recoded state register wrongly (a `tool:` row; the project's `rtl-ctrl-proof`
-stands in for that block). The top is routed to GDS on a new floorplan and
-grid, with a hold repair stage on the global routes' parasitics
-(top_route_11, `runs/top_floorplan_a8edaa8.rst`). Its checks ran as three
-partial sign-off runs: logic, equivalence, RTL comparison, gate simulation,
-placement, macros, grid, power, clocks, SDC, constraints and exceptions pass,
-and the project's clock check across the hierarchy passes (98.0 ps of skew
-against 100 ps). Open (`signoff/pending`): setup -64.7 ps and hold -3.7 ps,
-45 slew pins, 347 router violations and 42 LVS shorts, all in the crowded
-logic column at the wideband memory, and a drop of 2.40% at the 64x28
-memory's pin against 1.5%. The DRC deck, on 270 of the die's 1,350 windows,
-finds 86 markers in seven rules, in and beside that column. No whole top run has
-been made.
+stands in for that block). The top is routed to GDS with no router violation
+(top_eco_2, `runs/top_spread_e8bcf9b.rst`): the east logic is placed at
+45% density instead of crowding the wideband memory, sibling clock gates
+share their line-up buffers, and an ECO stage repairs on the extracted wires
+and routes again. Its first whole sign-off run ends SIGNOFF OPEN with 25
+checks passed, among them routing, LVS, electrical, gate simulation, RTL
+and netlist comparison, clocks and SDC, and hold at every corner; it is
+recorded in `runs/signoff.csv`. Open (`signoff/pending`): setup -79.7 ps at
+SS inside the quantizer, a drop of 2.38% at the 64x28 memory's pin against
+1.5%, six DRC markers of the W.3 width rules on the clock trunk's wide
+wires (270 of the die's 1,350 windows checked), and levels, which waits for
+the tile's PASS. The project's clock check across the hierarchy fails at
+139.5 ps of skew at SS, set by the quantizer's gates on their shared net.
 
 The RTL is frozen. From here on an RTL change needs a reason from a report, a
 review or a failing test, and the commit names it. Since the freeze only the
@@ -70,9 +72,9 @@ limits state.
 |---|---|---|---|
 | Subband time at two multipliers | 12,500 cycles | 9,860 (19,719 at `CMUL_COUNT` 1) | signoff bench, RTL dff168a |
 | Report time at two multipliers | 28,000 cycles | 20,488 (40,976 at `CMUL_COUNT` 1) | signoff bench, RTL dff168a |
-| Testbench runs | all pass | 7 of 7 pass at both levels; gate simulation passes on the tile's synthesized and final netlists and on the routed top's netlist (tiles from RTL) from four starts | signoff bench and gatesim, RTL f00255d (top netlist of top_route_9) |
+| Testbench runs | all pass | 7 of 7 pass at both levels; gate simulation passes on the tile's synthesized and final netlists and on the routed top's netlist (tiles from RTL) from four starts | signoff bench and gatesim, RTL f00255d (top netlist of top_eco_2) |
 | Coverage | 90% of lines and branches | tile 100% and 100%, top 99.9% and 99.9% (exclusions in `doc/verification.rst`) | signoff coverage, RTL dff168a |
-| Mutants, whole design | 85% of 30, 70% of 20 control | 100% and 90% | signoff mutants of `csi_top`, RTL f00255d |
+| Mutants, whole design | 85% of 30, 70% of 20 control | 100% and 90% | whole signoff run of `csi_top`, RTL f00255d |
 | Mutants, tile draw | 85% of 30, 70% of 20 control | 80% and 85% (**miss**, survivors unreachable at the ports with `CMUL_COUNT` 1) | whole signoff run of `csi_tile`, RTL f00255d |
 | Tile cells | about 26,000 | 40,442 synthesized, 42,946 routed, with `CMUL_COUNT` at its minimum of 1 | signoff run of `csi_tile` |
 | Top logic cells | about 14,000 | 22,000 synthesized, 26,836 after the clock tree | top_synth_5, top_cts_1 |
@@ -82,16 +84,16 @@ limits state.
 | Tile clock insertion and skew | 350 ps, 80 ps | 216 to 268 ps mean at SS, spread 52 ps; signoff 249 ps latency, 52 ps skew | tile_route_2, signoff run |
 | Tile routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS pass | signoff run of `csi_tile` |
 | Tile static IR drop | 0.5% | 0.28% (1.9 mV) at 10.8 mW | signoff run of `csi_tile` |
-| Top setup at SS | no violation | -64.7 ps at sign-off, 72 endpoints, and -65.8 ps flat across the hierarchy (**miss**, in the logic column at the wideband memory); output setup -9.4 ps at `rpt_data[14]`; top_route_9 read -125.7 ps | signoff timing of `csi_top` and project flat timing on top_route_11 |
-| Top hold | no violation | -3.7 ps at FF on six scan shift paths of the wideband queue (**miss**), +16.0 ps at SS flat; top_route_9 read -52.2 ps | signoff timing of `csi_top` and project flat timing on top_route_11 |
-| Top clock insertion and skew | 595 ps, 100 ps | flat across the hierarchy: 518.4 ps latency at most, skew 98.0 ps at SS and 87.8 ps at FF; clock-path slew passes at sign-off | project clock check and signoff clocks, top_route_11 |
-| Top outline | near 4:1 | die 744.444 x 177.930 um, core 740.124 x 173.61 um (4.18:1), 65.8% used after routing (28,109 cells, 4,118 um2) | top_route_11 |
-| Top global route overflow | none | 0 after the route stage (top_route_10); 9 edges over by one to four tracks after hold repair, in the logic column under the wideband queue's clock nets (**miss**) | top_route_10, top_repair_1 |
-| Channels between tiles | at most 10 um | 5.98 to 6.03 um | project check on the routed top_route_11 |
-| SLVT share | at most 32% of cells | tile 20.4%, top 16.3% | project check on the routed tile and top_route_11 |
-| Static IR drop, top and split | 1.5%, 2% in all | top 2.40% on VSS and 1.56% on VDD at the 64x28 memory's pin (**miss**; 4.93% on top_route_9), tile 0.28% | signoff ir of `csi_top` on top_route_11 |
-| Timing models within 10 ps of flat | 10 ps | up to +68.1 ps (setup at `u_tile_7/ld_data[30]`), over 10 ps at about 17,000 tile pin checks (**miss**) | project model-to-flat check, top_route_11 |
-| Top routing, GDS, sign-off | clean | routed to GDS with 347 router violations and 42 LVS shorts, all in the logic column at the wideband memory (**miss**); 86 DRC markers in seven rules on 270 sampled windows, in the same column; no whole sign-off run | top_route_11, signoff runs of `csi_top` by group |
+| Top setup at SS | no violation | -79.7 ps at sign-off, 56 endpoints, and -80.7 ps flat across the hierarchy (**miss**, inside the quantizer); top_route_11 read -64.7 ps | whole signoff run of `csi_top` and project flat timing on top_eco_2 |
+| Top hold | no violation | met at every corner and mode at sign-off (+8.4 ps); flat +11.1 ps at SS and +4.5 ps at FF; top_route_11 read -3.7 ps | whole signoff run of `csi_top` and project flat timing on top_eco_2 |
+| Top clock insertion and skew | 595 ps, 100 ps | flat across the hierarchy: 539.0 ps latency at most, skew 139.5 ps at SS (**miss**, the quantizer's gates on one shared net) and 93.0 ps at FF; clock-path slew passes at sign-off; top_route_11 passed with 98.0 ps | project clock check and signoff clocks, top_eco_2 |
+| Top outline | near 4:1 | die 744.444 x 177.930 um, core 740.124 x 173.61 um (4.18:1), 65.9% used after routing (28,096 cells, 4,159 um2) | whole signoff run of `csi_top`, top_eco_2 |
+| Top global route overflow | none | 0 after the route stage and after hold repair | top_route_12, top_repair_2 |
+| Channels between tiles | at most 10 um | 5.98 to 6.03 um | project check on top_eco_2 |
+| SLVT share | at most 32% of cells | tile 20.4%, top 18.7% | project check on the routed tile and top_eco_2 |
+| Static IR drop, top and split | 1.5%, 2% in all | top 2.38% on VSS and 1.55% on VDD at the 64x28 memory's pin (**miss**), tile 0.28%, sum 2.66% (**miss**) | whole signoff run of `csi_top` on top_eco_2, project targets check |
+| Timing models within 10 ps of flat | 10 ps | up to +67.7 ps (setup at `u_tile_7/ld_data[30]`), over 10 ps at about 18,200 tile pin checks (**miss**) | project model-to-flat check, top_eco_2 |
+| Top routing, GDS, sign-off | clean | routed to GDS with no router violation; routing, LVS and electrical pass; 6 DRC markers of the W.3 width rules on the clock trunk's wide wires on 270 sampled windows (**miss**); whole sign-off run SIGNOFF OPEN, 25 passed, open slack, ir, drc, levels | whole signoff run of `csi_top` (commit 38d0cae), top_eco_2 |
 
 The open items stand in `signoff/pending` with their figures, and the design
 review's status column gives the state of each finding.
@@ -112,7 +114,7 @@ It compares the locked limits, runs the model's tests and the case check, the
 sign-off design, bench, coverage and mutant checks, synthesis of both levels,
 the tile's flow through global placement, `signoff run --early` on both levels
 and the floorplan and scan target check. A trial of it on a clean clone took
-1,227 s (commit 5eb9824).
+1,657 s (commit 38d0cae, beside a sign-off run on the same machine).
 
 `make signoff` rebuilds both levels from the checkout to GDS and their views,
 runs `signoff run` on each level, then the project's own checks (scan shift
@@ -127,8 +129,7 @@ Other targets:
 |---|---|
 | `make tile-synth`, `tile-floorplan`, `tile-scan`, `tile-place`, `tile-cts`, `tile-groute`, `tile-route`, `tile-eco`, `tile-final` | the tile's stages, each rerun only when the content of its inputs changes |
 | `make tile-gds`, `tile-views`, `tile` | the tile's GDS, its abstract, Liberty at SS, TT and FF (one session a corner) and resolved SDC |
-| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-groute`, `top-repair`, `top-route`, `top-final`, `top-gds` | the top's stages on the tile's views; `top-repair` repairs hold on a snapshot of the global routes' parasitics before detailed routing, and the hand-off starts from the routed database |
-| `make top-eco`, then `make top-gds TOP_ECO=1` | the ECO stage: repair on the extracted routed wires and a second whole detailed route from the new guides (not in the default path, and not run since it was changed) |
+| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-groute`, `top-repair`, `top-route`, `top-eco`, `top-final`, `top-gds` | the top's stages on the tile's views; `top-repair` repairs hold on a snapshot of the global routes' parasitics before detailed routing, and `top-eco` repairs on the extracted routed wires and routes the whole top again from the new guides; the hand-off starts from the ECO stage's database (`TOP_ECO=0` starts it from the routed one) |
 | `make bench`, `make mutants`, `make early` | sign-off checks by group |
 | `make project-checks-physical`, `make project-checks-timing` | the project's own checks |
 | `make model-test` | model tests and the check that `tests/cases` matches its generator |
