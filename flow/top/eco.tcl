@@ -37,6 +37,12 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+# clock edits on the extracted wires: leaf buffers, tile clock pins, the AXI
+# tree and the bus register's useful skew (see clock_eco.tcl)
+source [file join [file dirname [info script]] clock_eco.tcl]
+puts [format "eco: after the clock edits, setup WNS %.1f ps, hold WNS %.1f ps (new nets unextracted)" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
 # The margins cover the full route again below. Between a global route's
 # estimate and the detailed routes, the worst hold moved by 2 to 12 ps and
 # the worst setup by 1 to 23 ps (top_route_11, top_route_13), either way.
