@@ -207,7 +207,16 @@ dict for {net pins} $leaves {
   }
   set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  insert_buffer -load_pins [get_pins $pins] -buffer_cell BUFx4_ASAP7_75t_L \
+  # one get_pins a name: a list of escaped names does not match
+  set loads {}
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if { [llength $pin] != 1 } {
+      error "clock eco: no pin $name"
+    }
+    lappend loads $pin
+  }
+  insert_buffer -load_pins $loads -buffer_cell BUFx4_ASAP7_75t_L \
     -location [list $x $y] -buffer_name bus_skew_$skewed
   puts "clock eco: [llength $pins] bus register flops on $net get one buffer stage"
   incr skewed

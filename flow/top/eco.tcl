@@ -17,6 +17,12 @@ define_process_corner -ext_model_index 0 $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 file mkdir $build/eco
 write_spef $build/eco/route.spef
+# Placement estimates first, for the nets that the clock edits and repair
+# change; the extraction then replaces them on every routed net. With the
+# extraction alone, an edited net kept no wires at all: a buffer at tile 4's
+# clock pin took 76 ps off the arrival of every register behind the pair
+# buffer of tiles 4 and 5 (trial on top_route_15).
+estimate_parasitics -placement
 read_spef -corner slow $build/eco/route.spef
 read_spef -corner fast $build/eco/route.spef
 puts [format "eco: before, setup WNS %.1f ps, hold WNS %.1f ps" \
