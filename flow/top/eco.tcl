@@ -29,9 +29,12 @@ puts [format "eco: before, setup WNS %.1f ps, hold WNS %.1f ps" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 # repair hold and the worst setup paths in place
+# The router's incremental mode is not opened here: with it open, the first
+# buffer of the clock edits stopped the stage (EST-0104, inconsistent
+# parasitics state). Changed nets get placement estimates instead, and the
+# whole top is routed globally again after the repair, as in the route stage.
 remove_fillers
 set_routing_layers -signal M2-M7 -clock M5-M7
-global_route -start_incremental
 
 # The AXI reset register, which an earlier version of this stage moved to
 # the AXI slave, is placed there by the placement stage's west guide.
@@ -91,7 +94,17 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $changed new, resized or moved cells; the wires of all $unrouted signal nets go"
-global_route -end_incremental
+set_global_routing_layer_adjustment M2-M7 0.25
+set congestion $build/eco_congestion.rpt
+file delete $congestion
+global_route -allow_congestion -congestion_report_file $congestion
+set markers 0
+if { [file exists $congestion] } {
+  set file [open $congestion]
+  set markers [regexp -all {bbox =} [read $file]]
+  close $file
+}
+puts "eco: global route again, $markers overflow markers"
 
 # route and fill again
 # The router may take up to 20 passes. With the 64x28 in the middle of the
