@@ -12,11 +12,14 @@ set_propagated_clock [all_clocks]
 # then rose in 141 ps.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_*}
 
-# time on the extracted wires of the routed top
-define_process_corner -ext_model_index 0 $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-file mkdir $build/eco
-write_spef $build/eco/route.spef
+# time on the extracted wires of the routed top, extracted in a session of
+# its own (eco_extract.tcl)
+file delete $build/eco/route.spef
+exec openroad -no_init -exit -threads [sta::thread_count] \
+  [file join [file dirname [info script]] eco_extract.tcl] > $build/eco/extract.log 2>@1
+if { ![file exists $build/eco/route.spef] } {
+  error "eco: the extraction wrote no $build/eco/route.spef"
+}
 # Placement estimates first, for the nets that the clock edits and repair
 # change; the extraction then replaces them on every routed net. With the
 # extraction alone, an edited net kept no wires at all: a buffer at tile 4's

@@ -1,0 +1,10 @@
+# Extraction of the routed top for the ECO stage
+# A session of its own: after extract_parasitics, the ECO session could not
+# estimate the nets that its edits change (EST-0104).
+
+set build $::env(TOP_BUILD)
+read_db $build/8_route.odb
+define_process_corner -ext_model_index 0 $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+file mkdir $build/eco
+write_spef $build/eco/route.spef
