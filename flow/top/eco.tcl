@@ -13,13 +13,18 @@ set_propagated_clock [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_*}
 
 # time on the extracted wires of the routed top, extracted in a session of
-# its own (eco_extract.tcl)
+# its own (eco_extract.tcl), which keeps this session's parasitics simple
 file delete $build/eco/route.spef
 exec openroad -no_init -exit -threads [sta::thread_count] \
   [file join [file dirname [info script]] eco_extract.tcl] > $build/eco/extract.log 2>@1
 if { ![file exists $build/eco/route.spef] } {
   error "eco: the extraction wrote no $build/eco/route.spef"
 }
+# The fillers go before any parasitics are set: removed after them, the
+# first buffer of the clock edits stopped the stage (EST-0104, inconsistent
+# parasitics state; trial on top_route_15).
+remove_fillers
+set_routing_layers -signal M2-M7 -clock M5-M7
 # Placement estimates first, for the nets that the clock edits and repair
 # change; the extraction then replaces them on every routed net. With the
 # extraction alone, an edited net kept no wires at all: a buffer at tile 4's
@@ -32,12 +37,9 @@ puts [format "eco: before, setup WNS %.1f ps, hold WNS %.1f ps" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 # repair hold and the worst setup paths in place
-# The router's incremental mode is not opened here: with it open, the first
-# buffer of the clock edits stopped the stage (EST-0104, inconsistent
-# parasitics state). Changed nets get placement estimates instead, and the
-# whole top is routed globally again after the repair, as in the route stage.
-remove_fillers
-set_routing_layers -signal M2-M7 -clock M5-M7
+# The router's incremental mode is not opened here. Changed nets get
+# placement estimates instead, and the whole top is routed globally again
+# after the repair, as in the route stage.
 
 # The AXI reset register, which an earlier version of this stage moved to
 # the AXI slave, is placed there by the placement stage's west guide.

@@ -1,6 +1,6 @@
 # Extraction of the routed top for the ECO stage
-# A session of its own: after extract_parasitics, the ECO session could not
-# estimate the nets that its edits change (EST-0104).
+# A session of its own, so that the ECO session holds only the SPEF that this
+# writes and the placement estimates beneath it.
 
 set build $::env(TOP_BUILD)
 read_db $build/8_route.odb
