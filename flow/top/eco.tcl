@@ -67,7 +67,11 @@ puts "eco: [adopt_region_cells] new cells joined the region they stand in"
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+  # Cells that the clock edits moved stay free: locked where they were put,
+  # five leaf buffers off the site grid failed the final placement check
+  # after a full detailed route.
+  if { [dict exists $before $name]
+       && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]
        && [$inst getPlacementStatus] eq "PLACED" } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -77,6 +81,8 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+# judge the placement before the long detailed route
+check_placement
 # Route every signal net again from the new guides
 # A first run of this stage destroyed only the wires of the 1,116 nets
 # around new or changed cells. The router then worked on every net of the
