@@ -37,9 +37,11 @@ puts [format "eco: before, setup WNS %.1f ps, hold WNS %.1f ps" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 # repair hold and the worst setup paths in place
-# The router's incremental mode is not opened here. Changed nets get
-# placement estimates instead, and the whole top is routed globally again
-# after the repair, as in the route stage.
+# The global router stays incremental, so that the nets that no edit
+# touches keep the routes that were extracted. With the whole top routed
+# globally again after the repair, one quantizer net grew from 35 to 83 um
+# and the hand-off read -89.7 ps at SS (first top_eco_5 run).
+global_route -start_incremental
 
 # The AXI reset register, which an earlier version of this stage moved to
 # the AXI slave, is placed there by the placement stage's west guide.
@@ -105,17 +107,7 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $changed new, resized or moved cells; the wires of all $unrouted signal nets go"
-set_global_routing_layer_adjustment M2-M7 0.25
-set congestion $build/eco_congestion.rpt
-file delete $congestion
-global_route -allow_congestion -congestion_report_file $congestion
-set markers 0
-if { [file exists $congestion] } {
-  set file [open $congestion]
-  set markers [regexp -all {bbox =} [read $file]]
-  close $file
-}
-puts "eco: global route again, $markers overflow markers"
+global_route -end_incremental
 
 # route and fill again
 # The router may take up to 20 passes. With the 64x28 in the middle of the
