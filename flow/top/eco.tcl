@@ -12,35 +12,19 @@ set_propagated_clock [all_clocks]
 # then rose in 141 ps.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_*}
 
-# time on the extracted wires of the routed top, extracted in a session of
-# its own (eco_extract.tcl), which keeps this session's parasitics simple
-file delete $build/eco/route.spef
-exec openroad -no_init -exit -threads [sta::thread_count] \
-  [file join [file dirname [info script]] eco_extract.tcl] > $build/eco/extract.log 2>@1
-if { ![file exists $build/eco/route.spef] } {
-  error "eco: the extraction wrote no $build/eco/route.spef"
-}
-# The fillers go before any parasitics are set: removed after them, the
-# first buffer of the clock edits stopped the stage (EST-0104, inconsistent
-# parasitics state; trial on top_route_15).
-remove_fillers
-set_routing_layers -signal M2-M7 -clock M5-M7
-# Placement estimates first, for the nets that the clock edits and repair
-# change; the extraction then replaces them on every routed net. With the
-# extraction alone, an edited net kept no wires at all: a buffer at tile 4's
-# clock pin took 76 ps off the arrival of every register behind the pair
-# buffer of tiles 4 and 5 (trial on top_route_15).
-estimate_parasitics -placement
+# time on the extracted wires of the routed top
+define_process_corner -ext_model_index 0 $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+file mkdir $build/eco
+write_spef $build/eco/route.spef
 read_spef -corner slow $build/eco/route.spef
 read_spef -corner fast $build/eco/route.spef
 puts [format "eco: before, setup WNS %.1f ps, hold WNS %.1f ps" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 # repair hold and the worst setup paths in place
-# The global router stays incremental, so that the nets that no edit
-# touches keep the routes that were extracted. With the whole top routed
-# globally again after the repair, one quantizer net grew from 35 to 83 um
-# and the hand-off read -89.7 ps at SS (first top_eco_5 run).
+remove_fillers
+set_routing_layers -signal M2-M7 -clock M5-M7
 global_route -start_incremental
 
 # The AXI reset register, which an earlier version of this stage moved to
@@ -53,12 +37,6 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
-# clock edits on the extracted wires: leaf buffers, tile clock pins, the AXI
-# tree and the bus register's useful skew (see clock_eco.tcl)
-source [file join [file dirname [info script]] clock_eco.tcl]
-puts [format "eco: after the clock edits, setup WNS %.1f ps, hold WNS %.1f ps (new nets unextracted)" \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-
 # The margins cover the full route again below. Between a global route's
 # estimate and the detailed routes, the worst hold moved by 2 to 12 ps and
 # the worst setup by 1 to 23 ps (top_route_11, top_route_13), either way.
@@ -69,11 +47,7 @@ puts "eco: [adopt_region_cells] new cells joined the region they stand in"
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  # Cells that the clock edits moved stay free: locked where they were put,
-  # five leaf buffers off the site grid failed the final placement check
-  # after a full detailed route.
-  if { [dict exists $before $name]
-       && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if { [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
        && [$inst getPlacementStatus] eq "PLACED" } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -83,8 +57,6 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-# judge the placement before the long detailed route
-check_placement
 # Route every signal net again from the new guides
 # A first run of this stage destroyed only the wires of the 1,116 nets
 # around new or changed cells. The router then worked on every net of the

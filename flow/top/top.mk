@@ -212,13 +212,13 @@ top-picture: $(TOP_BUILD)/8_route.odb
 # Timing ECO on the routed top
 # It extracts the routed wires itself, and the hand-off stage starts from
 # its database.
-$(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/8_route.odb flow/top/eco.tcl flow/top/eco_extract.tcl flow/top/clock_eco.tcl flow/top/corners.tcl \
+$(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/8_route.odb flow/top/eco.tcl flow/top/corners.tcl \
 		flow/top/constraints.tcl flow/top/regions.tcl top-force
 	$(call top_checksum,$(TOP_TILE_CORNERS))
 
 $(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/eco.inputs
 	$(call top_stage,eco)
-	@grep -E "^(eco|clock eco):" $(TOP_BUILD)/eco.log | sed 's/^/top: /'
+	@grep "^eco:" $(TOP_BUILD)/eco.log | sed 's/^/top: /'
 
 .PHONY: top-eco
 top-eco: $(TOP_BUILD)/9_eco.odb
