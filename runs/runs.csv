@@ -68,3 +68,5 @@ top_repair_3,csi_top,f00255d,hold repair and global route,,,,-58.9,-636.1,-57.3,
 top_route_15,csi_top,f00255d,detailed route,,,,-52.4,,-41.9,,0,top_quant_df9dad3.rst
 top_eco_3,csi_top,f00255d,ECO and detailed route (10 passes),,,,-1.2,-1.4,7.7,,70,top_quant_df9dad3.rst
 top_eco_4,csi_top,f00255d,ECO and detailed route (18 passes),26943,4028.8,65.8,-12.0,-74.0,6.0,,0,top_quant_df9dad3.rst
+top_eco_5,csi_top,f00255d,ECO with clock edits and a full global route (not the hand-off),,,,-89.7,-1346.2,-11.5,0,0,top_clock_eco_b76d3c4.rst
+top_eco_6,csi_top,f00255d,ECO with clock edits (not the hand-off),,,,-60.0,-493.0,-10.1,,0,top_clock_eco_b76d3c4.rst

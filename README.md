@@ -47,7 +47,12 @@ register, clock-pin slew over 60 ps at TT on four wideband entries and four
 tile clock pins, and levels, which waits for the tile's PASS. The deck finds no
 marker in the rules that stock blocks pass.
 The project's clock check across the hierarchy reads 122.9 ps of skew at SS
-against 100 ps.
+against 100 ps. An ECO stage with clock edits on the routed top (leaf
+buffers moved to their registers, buffers of their own at six tile clock
+pins, the AXI tree delayed, useful skew at the bus register; top_eco_6,
+`runs/top_clock_eco_b76d3c4.rst`) left no clock pin over 60 ps at TT in an
+OpenSTA probe kept outside the repository, but read setup -60.0 ps at SS and hold -10.1 ps at FF, so
+the stage was put back and top_eco_4 stays the top's layout.
 
 The RTL is frozen. From here on an RTL change needs a reason from a report, a
 review or a failing test, and the commit names it. Since the freeze only the
@@ -90,7 +95,7 @@ limits state.
 | Tile static IR drop | 0.5% | 0.28% (1.9 mV) at 10.8 mW | signoff run of `csi_tile` |
 | Top setup at SS | no violation | -12.0 ps at sign-off, 19 endpoints (74.0 ps in all), and -33.8 ps flat across the hierarchy, 56 endpoints (**miss**, the channel port's paths into the loader's bus register); top_eco_2 read -79.7 ps | whole signoff run of `csi_top` and project flat timing on top_eco_4 |
 | Top hold | no violation | met at every corner and mode at sign-off (+6.0 ps at FF); flat +13.9 ps at SS and +2.1 ps at FF | whole signoff run of `csi_top` and project flat timing on top_eco_4 |
-| Top clock insertion and skew | 595 ps, 100 ps | flat across the hierarchy: 511.7 ps latency at most, skew 122.9 ps at SS and 103.8 ps at FF (**miss**, the AXI registers early and tile 0's flops late); sign-off finds clock-pin slew over its 60 ps at TT on 33 pins, up to 156.9 ps (**miss**, four wideband entries and four tile clock pins) | project clock check and signoff clocks, top_eco_4 |
+| Top clock insertion and skew | 595 ps, 100 ps | flat across the hierarchy: 511.7 ps latency at most, skew 122.9 ps at SS and 103.8 ps at FF (**miss**, the AXI registers early and tile 0's flops late); sign-off finds clock-pin slew over its 60 ps at TT on 33 pins, up to 156.9 ps (**miss**, four wideband entries and four tile clock pins); the clock edits of top_eco_6 brought it to 55.9 ps at most (OpenSTA probe outside the repository) at the cost of setup and hold, and were not taken | project clock check and signoff clocks, top_eco_4; `runs/top_clock_eco_b76d3c4.rst` |
 | Top outline | near 4:1 | die 744.444 x 177.930 um, core 740.124 x 173.61 um (4.18:1), 65.8% used after routing (26,943 cells, 4,029 um2) | whole signoff run of `csi_top`, top_eco_4 |
 | Top global route overflow | none | 0 after the route stage and after hold repair | top_route_14, top_repair_3 |
 | Channels between tiles | at most 10 um | 5.98 to 6.03 um | project check on top_eco_4 |
