@@ -101,7 +101,7 @@ limits state.
 | Channels between tiles | at most 10 um | 5.98 to 6.03 um | project check on top_eco_4 |
 | SLVT share | at most 32% of cells | tile 20.4%, top 15.8% | project check on the routed tile and top_eco_4 |
 | Static IR drop, top and split | 1.5%, 2% in all | top 1.31% on VDD (9.2 mV) and 1.24% on VSS, tile 0.28%, sum 1.59% | whole signoff run of `csi_top` on top_eco_4, project targets check |
-| Timing models within 10 ps of flat | 10 ps | on top_eco_2 with the path search of commit b7ebfc9: worst +49.8 ps (setup at `u_tile_6/cmd_data[3]`), 5,659 of 6,942 checks over 10 ps at SS in `func` (**miss**, the views leave out the derates and the pin transitions); not run on top_eco_4 | project model-to-flat check, `runs/model_to_flat_b7ebfc9.rst` |
+| Timing models within 10 ps of flat | 10 ps | on top_eco_4 with the path search of commit b7ebfc9: worst +52.7 ps at SS (hold at `u_tile_3/scan_out[1]`) and +34.2 ps at FF, 18,338 checks over 10 ps in the four sessions of 6,942 (**miss**, the views leave out the derates and the pin transitions; top_eco_2: +49.8 ps) | project model-to-flat check, `runs/model_to_flat_b7ebfc9.rst` |
 | Top routing, GDS, sign-off | clean | routed to GDS with no router violation; routing, LVS and electrical pass; no DRC marker in the rules that stock blocks pass (270 sampled windows); whole sign-off run SIGNOFF FAIL with 24 passed: clocks failed, slack and levels open, and ir and drc failed only on their pending rows, which had nothing left to list; with the rows removed, `--only ir,drc` passes both | whole signoff run of `csi_top` (commit 9ca02b0, with the pending rows of top_eco_2), top_eco_4 |
 
 The open items stand in `signoff/pending` with their figures, and the design
