@@ -895,18 +895,35 @@ The top's trunk is drawn rather than left to the clock tree builder, whose
 own tree spread the top's registers over 410 to 746 ps on the long, thin band
 (top_cts_1). A root buffer beside the clock pin drives one buffer under the
 middle of each group of four tiles, and each of those drives one buffer under
-each pair of tiles, all LVT. A pair's buffer drives the two tile clock pins
-and, for each of the two tiles, a tap for the clock gates and a tap for the
-ungated registers in the band below that tile, so tiles and registers share
-the trunk up to the pair. The builder then grows only the local trees below
-the taps and below each clock gate.
+each pair of tiles, all LVT. A pair's buffer drives a buffer at each of the
+two tile clock pins, 3 um below the pin, and, for each of the two tiles, a
+tap for the clock gates and a tap for the ungated registers in the band below
+that tile, so tiles and registers share the trunk up to the pair. Every net
+of the trunk then drives only buffers and runs on the wide rule; with the
+tile pins on the pair's net, three pairs' nets ran on M2 to M4 and the far
+tile pins saw up to 137 ps of slew at TT (top_eco_4). The builder then grows
+only the local trees below the taps and below each clock gate. A leaf buffer
+of the builder whose nearest register is more than 5 um away moves to its
+registers' median: the builder had put some on an SRAM, and legalisation
+took them to its far side.
 
 Each clock gate's registers, each slice's ungated registers and each tile's
 flip-flops (its pin plus the mean insertion of the tile view) are then lined
 up with the latest of them by buffers ahead of the gate, the tap or the tile
-pin, while a group is more than 15 ps early. Every latency here is the mean of
+pin, while a group is more than 15 ps early. The chains ahead of a slice's
+ungated registers stand in the pin channel beside the tile pin, not among the
+registers. Every latency here is the mean of
 a register's early and late arrival at SS, as the port budgets count it. The
 AXI tree is delayed to the core tree in the same way.
+
+The loader's bus register takes the channel port's inputs at the tiles'
+midpoint, about 500 ps after the port at SS, against a budget of 600 ps that
+counts from the registers' mean clock arrival taken late while the register's
+own edge is taken early. It is therefore clocked after the mean (useful skew):
+the clock stage aims at 20 ps after it on the placement estimate, and the ECO
+stage adds a buffer stage ahead of its clock gate, or ahead of its ungated
+flops on a leaf, while its inputs' worst setup slack on the extracted wires is
+under 20 ps and its outputs keep more than 55 ps.
 
 On the clock-tree estimate of top_cts_2 the tile pins see the edge 200 to
 223 ps after the root, within the 245 ps of the table, and the top's

@@ -134,7 +134,18 @@ foreach {group tiles} {west {0 1 2 3} east {4 5 6 7}} {
     set pair_x [expr {([tile_pin_x $first] + [tile_pin_x $second]) / 2}]
     set pair_net [place_buffer clk_tiles_$first$second BUFx16f_ASAP7_75t_L $group_net $pair_x $channel_y]
     foreach index [list $first $second] {
-      [[$block findInst u_tile_$index] findITerm clk] connect $pair_net
+      # Each tile pin gets a buffer of its own in the channel 3 um below it,
+      # so that the pair's net drives only buffers and runs on the trunk's
+      # wide rule. With the tile pins on the pair's net, the wide rule, given
+      # to nets that drive only buffers, passed over the nets of pairs 01, 23
+      # and 45: they ran on M2 to M4 (84 um of M2 and 84 of M4 on pair 45),
+      # tile 4's pin 107 um away saw 137 ps of slew at typical and tile 0's
+      # 84 ps, against the limit of 60 ps, and the taps on those nets 143 ps
+      # (top_eco_4).
+      set tile [$block findInst u_tile_$index]
+      set pin_net [place_buffer clk_tile_pin_$index BUFx16f_ASAP7_75t_L $pair_net \
+        [tile_pin_x $index] [expr {[microns [[$tile getBBox] yMin]] - 3.0}]]
+      [$tile findITerm clk] connect $pin_net
       set gates {}
       set flops {}
       foreach iterm [dict get $slices $index] {
@@ -179,6 +190,66 @@ clock_tree_synthesis -clk_nets [join $local_nets " "] -root_buf BUFx12f_ASAP7_75
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -balance_levels -apply_ndr none -repair_clock_nets \
   -dont_use_dummy_load
+
+# move leaf buffers among their registers
+# The builder put the leaves of wideband entries 14, 8 and 1 at x = 687.6 um,
+# on tile 7's register file (x = 679 to 688 um), and legalisation took them
+# to x = 691 to 694 um, east of it, with all their registers at x = 667 to
+# 676 um west of it: 29 register clock pins saw 58 to 157 ps at typical
+# against the limit of 60 ps (top_eco_4). A leaf buffer whose nearest
+# register is more than 5 um away moves to its registers' median, which lies
+# among them; legalisation follows below.
+set leaves_moved 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  if { $driver eq "" || ![string match clkbuf_* [$driver getName]] || ![llength $sinks] } {
+    continue
+  }
+  set registers 1
+  foreach iterm $sinks {
+    if { ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] } {
+      set registers 0
+      break
+    }
+  }
+  if { !$registers } {
+    continue
+  }
+  set driver_box [$driver getBBox]
+  set driver_x [microns [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]]
+  set driver_y [microns [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]]
+  set xs {}
+  set ys {}
+  set nearest 1e9
+  foreach iterm $sinks {
+    set x [microns [[$iterm getBBox] xCenter]]
+    set y [microns [[$iterm getBBox] yCenter]]
+    lappend xs $x
+    lappend ys $y
+    set nearest [expr {min($nearest, abs($x - $driver_x) + abs($y - $driver_y))}]
+  }
+  if { $nearest <= 5.0 } {
+    continue
+  }
+  set x [lindex [lsort -real $xs] [expr {[llength $xs] / 2}]]
+  set y [lindex [lsort -real $ys] [expr {[llength $ys] / 2}]]
+  $driver setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  puts [format "cts: leaf %s moved from (%.1f, %.1f) to (%.1f, %.1f) um, %d registers, the nearest was %.1f um away" \
+    [$driver getName] $driver_x $driver_y $x $y [llength $sinks] $nearest]
+  incr leaves_moved
+}
+puts "cts: $leaves_moved leaf buffers moved among their registers"
 write_db $build/6_cts_tree.odb
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -357,7 +428,11 @@ foreach group $groups {
   # at their centre, so that every later buffer serves them all.
   if { $kind eq "gate" && [llength $pin] > 1 } {
     set iterms [lmap one $pin {[$block findInst [string range $one 0 [expr {[string last / $one] - 1}]]] findITerm CLK}]
-    set joined [place_buffer clock_join_$joins BUFx4_ASAP7_75t_L [[lindex $iterms 0] getNet] {*}[centre $iterms]]
+    # A BUFx4 served the sixteen wideband entry gates, 34 fF over 40 um,
+    # with 113 ps of slew at their clock pins and 73 ps of delay at the slow
+    # corner (top_eco_4); more than eight gates get a BUFx12f.
+    set join_cell [expr {[llength $iterms] > 8 ? "BUFx12f_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+    set joined [place_buffer clock_join_$joins $join_cell [[lindex $iterms 0] getNet] {*}[centre $iterms]]
     foreach iterm $iterms {
       $iterm disconnect
       $iterm connect $joined
@@ -374,6 +449,16 @@ foreach group $groups {
     set inst [lindex $insts 0]
     if { $kind eq "tile" } {
       set location [list [tile_pin_x [string range $pin 7 7]] [expr {[microns [[$inst getBBox] yMin]] - 4.0}]]
+    } elseif { $kind eq "flops" } {
+      # A slice's taps come 130 to 230 ps before the tiles' flops, and
+      # five to nine buffers stacked at the tap, in the middle of its
+      # registers, overflowed a routing cell of the quantizer, where every
+      # repeater of the route stage's repair then rerouted the grid again
+      # for minutes (first try of the run after top_eco_4). The chain stands
+      # in the pin channel beside the slice's tile pin, where the trunk
+      # arrives, and drives the tap's wire from there.
+      set index [string range $pin 9 end-2]
+      set location [list [expr {[tile_pin_x $index] - 4.0}] $channel_y]
     } elseif { [llength $insts] > 1 } {
       set location [centre [lmap one $insts {$one findITerm CLK}]]
     } else {
@@ -397,6 +482,80 @@ foreach group $groups {
 estimate_parasitics -placement
 set core_latency [mean_clock_arrival clk slow]
 puts [format "cts: %d buffers line the groups up, clk registers at %.1f ps mean" $inserted $core_latency]
+
+# useful skew at the loader's bus register
+# The channel port's inputs reach the bus register at the tiles' midpoint
+# through the loader's decode and 360 um of repeated wire, about 500 ps at
+# the slow corner, and their budget of 600 ps counts from the registers'
+# mean clock arrival, taken late, while the register's own edge is taken
+# early: the 5% derates alone cost the path about 43 ps. On top_eco_4 the
+# worst path missed by 12.0 ps (ch_data[15] to ld_data[13]), while the
+# register's outputs to the tiles had 92 ps of setup slack and its inputs
+# 76 ps of hold slack. The register's flops are clocked 20 ps after the
+# mean, by buffers ahead of its clock gate and ahead of its ungated flops on
+# each leaf. The sign-off holds port registers within 50 ps of the mean.
+set bus_skew 20.0
+set bus_gates {}
+set bus_flops {}
+foreach inst [[$block findGroup bus_register] getInsts] {
+  set master [[$inst getMaster] getName]
+  if { [string match ICG* $master] } {
+    lappend bus_gates $inst
+  } elseif { [string match SDFH* $master] } {
+    lappend bus_flops [$inst getName]/CLK
+  }
+}
+set bus_targets {}
+set gated {}
+foreach gate $bus_gates {
+  set flops [flops_below [[$gate findITerm GCLK] getNet] 0]
+  lappend gated {*}$flops
+  lappend bus_targets [list [$gate getName]/CLK $flops]
+}
+set leaves [dict create]
+foreach pin_name $bus_flops {
+  if { $pin_name ni $gated } {
+    set inst [$block findInst [string range $pin_name 0 end-4]]
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $pin_name
+  }
+}
+dict for {net pins} $leaves {
+  lappend bus_targets [list $pins $pins]
+}
+set skew_buffers 0
+foreach target $bus_targets {
+  lassign $target load_pins flops
+  if { ![llength $flops] } {
+    continue
+  }
+  set before [mean_arrival $flops]
+  set late $before
+  set added 0
+  while { $late < $core_latency + $bus_skew - 5.0 && $added < 4 } {
+    set insts [lmap one $load_pins {$block findInst [string range $one 0 [expr {[string last / $one] - 1}]]}]
+    set location [centre [lmap one $insts {$one findITerm CLK}]]
+    set cell [expr {$core_latency + $bus_skew - $late > 30.0 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+    set loads {}
+    foreach one $load_pins {
+      set pin [get_pins -quiet $one]
+      if { [llength $pin] != 1 } {
+        error "cts: no pin $one"
+      }
+      lappend loads $pin
+    }
+    insert_buffer -load_pins $loads -buffer_cell $cell -location $location -buffer_name bus_skew_$skew_buffers
+    incr added
+    incr skew_buffers
+    set late [mean_arrival $flops]
+  }
+  puts [format "cts: bus register %-40s %3d flops %6.1f -> %6.1f ps after %d buffers" \
+    "[lindex $load_pins 0][expr {[llength $load_pins] > 1 ? " and [expr {[llength $load_pins] - 1}] more" : ""}]" \
+    [llength $flops] $before $late $added]
+}
+estimate_parasitics -placement
+set core_latency [mean_clock_arrival clk slow]
+puts [format "cts: %d buffers of useful skew at the bus register, clk registers at %.1f ps mean" \
+  $skew_buffers $core_latency]
 
 # delay the AXI tree to the core tree
 # Both clocks leave the PLL edge-aligned, so the AXI registers must see their
@@ -427,11 +586,23 @@ estimate_parasitics -placement
 set memory_lead 70.0
 set memory_targets {}
 set reach 120.0
+# The nets of the line-up's delay chains count too: they are ungated, and
+# they hold the arrivals between a tap's and its registers'. Without them,
+# once the line-up had put five to nine buffers ahead of the clock gates
+# and taps, the nearest tap nets came 150 ps before the registers, and five
+# memories were clocked 130 to 154 ps ahead of theirs (first try of the run
+# after top_eco_4).
 set taps {}
 foreach net [$block getNets] {
   set name [$net getName]
-  if { [string first / $name] >= 0
-       || !([string match clknet_*clk_tap* $name] || [string match clk_tap*_output $name]) } {
+  set chain 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [string match *clock_delay_* [[$iterm getInst] getName]] } {
+      set chain 1
+    }
+  }
+  if { !$chain && ([string first / $name] >= 0
+       || !([string match clknet_*clk_tap* $name] || [string match clk_tap*_output $name])) } {
     continue
   }
   foreach load [$net getITerms] {

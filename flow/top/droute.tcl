@@ -7,10 +7,13 @@ set block [ord::get_db_block]
 set report $build/repair.rpt
 
 # judge the global route after the repair stage
-# Detailed routing starts only with no overflow and setup within 25 ps and
-# hold met on the global routes. TOP_TRIAL_ROUTE=1 routes in detail past the
-# gate, for a trial layout that the sign-off checks can read while timing is
-# still open.
+# Detailed routing starts only with no overflow, hold met and setup within
+# 25 ps on the global routes, or within 60 ps when the ECO stage follows
+# (TOP_ECO, on by default): that stage repairs setup on the extracted wires,
+# and took top_route_15 from -58.9 ps on the global routes and -52.4 ps
+# after detailed routing to -12.0 ps at sign-off (top_eco_4).
+# TOP_TRIAL_ROUTE=1 routes in detail past the gate, for a trial layout that
+# the sign-off checks can read while timing is still open.
 set file [open $report]
 set text [read $file]
 close $file
@@ -18,7 +21,8 @@ if { ![regexp {overflow markers (\d+)} $text -> markers]
      || ![regexp {setup WNS (\S+) ps, TNS \S+ ps, hold WNS (\S+) ps} $text -> setup hold] } {
   error "no global route figures in $report"
 }
-if { $markers > 0 || $setup < -25.0 || $hold < 0.0 } {
+set setup_bound [expr {[info exists ::env(TOP_ECO)] && $::env(TOP_ECO) ne "0" ? -60.0 : -25.0}]
+if { $markers > 0 || $setup < $setup_bound || $hold < 0.0 } {
   if { ![info exists ::env(TOP_TRIAL_ROUTE)] || $::env(TOP_TRIAL_ROUTE) ne "1" } {
     error "global route not ready for detailed routing"
   }
