@@ -22,6 +22,17 @@ read_spef -corner fast $build/eco/route.spef
 puts [format "eco: before, setup WNS %.1f ps, hold WNS %.1f ps" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
+# Each cell's master and place before the edits and the repair, so that only
+# new, resized and moved cells are legalised. Taken after the bus register's
+# skew buffers went in, it held them locked where insert_buffer had put
+# them, off the sites, and the check after a full detailed route failed on
+# ten cells with nothing saved (first top_eco_7 try, 60 minutes).
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
 # useful skew at the loader's bus register, on the extracted wires
 # The channel port's inputs reach the bus register at the tiles' midpoint
 # through the loader's decode and 360 um of repeated wire, about 500 ps at
@@ -158,12 +169,6 @@ global_route -start_incremental
 # the AXI slave, is placed there by the placement stage's west guide.
 set block [ord::get_db_block]
 
-# Each cell's master and place before repair, so that only new, resized and
-# moved cells are legalised.
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
 # The margins cover the full route again below. Between a global route's
 # estimate and the detailed routes, the worst hold moved by 2 to 12 ps and
 # the worst setup by 1 to 23 ps (top_route_11, top_route_13), either way.
@@ -174,7 +179,8 @@ puts "eco: [adopt_region_cells] new cells joined the region they stand in"
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+  if { [dict exists $before $name]
+       && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]
        && [$inst getPlacementStatus] eq "PLACED" } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -184,6 +190,8 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+# judge the placement before the long detailed route
+check_placement
 # Route every signal net again from the new guides
 # A first run of this stage destroyed only the wires of the 1,116 nets
 # around new or changed cells. The router then worked on every net of the

@@ -154,7 +154,7 @@ $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/droute.inputs
 # at SS from -1,189 to -547 ps, while the worst setup path moved from -67.8
 # to -79.7 ps.
 TOP_ECO ?= 1
-TOP_FINAL_SOURCE := $(if $(filter 0,$(TOP_ECO)),8_route,9_eco)
+TOP_FINAL_SOURCE := $(if $(filter 0,$(TOP_ECO)),8_route,9_fix)
 
 $(TOP_BUILD)/final.inputs: $(TOP_BUILD)/$(TOP_FINAL_SOURCE).odb $(TOP_SDC) flow/top/final.tcl flow/top/corners.tcl flow/top/constraints.tcl top-force
 	$(call top_checksum,$(TOP_TILE_CORNERS))
@@ -220,5 +220,16 @@ $(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/eco.inputs
 	$(call top_stage,eco)
 	@grep "^eco:" $(TOP_BUILD)/eco.log | sed 's/^/top: /'
 
-.PHONY: top-eco
+# Routing fix after the ECO stage
+# It routes again around the violations that the ECO stage's detailed route
+# left, and copies the database when there are none.
+$(TOP_BUILD)/fix.inputs: $(TOP_BUILD)/9_eco.odb flow/top/fix.tcl flow/top/corners.tcl top-force
+	$(top_checksum)
+
+$(TOP_BUILD)/9_fix.odb: $(TOP_BUILD)/fix.inputs
+	$(call top_stage,fix)
+	@grep "^fix:" $(TOP_BUILD)/fix.log | sed 's/^/top: /'
+
+.PHONY: top-eco top-fix
 top-eco: $(TOP_BUILD)/9_eco.odb
+top-fix: $(TOP_BUILD)/9_fix.odb
