@@ -70,3 +70,10 @@ top_eco_3,csi_top,f00255d,ECO and detailed route (10 passes),,,,-1.2,-1.4,7.7,,7
 top_eco_4,csi_top,f00255d,ECO and detailed route (18 passes),26943,4028.8,65.8,-12.0,-74.0,6.0,,0,top_quant_df9dad3.rst
 top_eco_5,csi_top,f00255d,ECO with clock edits and a full global route (not the hand-off),,,,-89.7,-1346.2,-11.5,0,0,top_clock_eco_b76d3c4.rst
 top_eco_6,csi_top,f00255d,ECO with clock edits (not the hand-off),,,,-60.0,-493.0,-10.1,,0,top_clock_eco_b76d3c4.rst
+top_cts_6,csi_top,f00255d,clock tree with tile pin buffers and leaf moves (placement estimate),,,,-134.7,-2308.2,8.0,,,top_clock_cts_e944cd1.rst
+top_route_16,csi_top,f00255d,route stage (global routes),,,,-54.9,-1157.1,-20.5,0,,top_clock_cts_e944cd1.rst
+top_repair_4,csi_top,f00255d,hold repair (global routes),,,,-49.7,-874.8,3.9,0,,top_clock_cts_e944cd1.rst
+top_route_17,csi_top,f00255d,detailed route (probe at SS and FF on its extraction),,,,-23.3,-46.0,27.3,,0,top_clock_cts_e944cd1.rst
+top_eco_7a,csi_top,f00255d,ECO first try (skew buffers locked off the sites; final placement check failed; nothing saved),,,,,,,,29,top_clock_cts_e944cd1.rst
+top_eco_7,csi_top,f00255d,ECO with useful skew at the bus register and detailed route (12 passes; three skew nets left open),26856,4028.3,65.8,-10.9,-22.9,8.7,,0,top_clock_cts_e944cd1.rst
+top_fix_1,csi_top,f00255d,fix stage: the 14 nets of the skew buffers routed again,,,,,,,,0,top_clock_cts_e944cd1.rst

@@ -7,7 +7,8 @@
 # and of the cells beside them. This stage moves apart the cells around each
 # violation that the router lists, with one site of padding on each side,
 # takes the wires of every net on those cells and on the listed nets, and
-# routes them again. With no violation listed it copies the database.
+# routes them again. With no violation listed and no skew buffer it copies
+# the database.
 
 set build $::env(TOP_BUILD)
 read_db $build/9_eco.odb
@@ -42,7 +43,27 @@ if { [llength $boxes] != $markers } {
 }
 puts "fix: $report lists $markers violations on [llength $nets] nets"
 
-if { $markers > 0 } {
+# The ECO stage's skew buffers at the bus register go in before its
+# incremental global route starts, so their nets get no guides, and the
+# route from guides left three of them open while it counted no violation
+# (lvs on top_eco_7). Their nets are routed here again.
+set skew_nets {}
+foreach inst [$block getInsts] {
+  if { [string match *bus_eco_skew_* [$inst getName]] } {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+        lappend skew_nets [$net getName]
+      }
+    }
+  }
+}
+set skew_nets [lsort -unique $skew_nets]
+puts "fix: [llength $skew_nets] nets on the ECO stage's skew buffers"
+lappend nets {*}$skew_nets
+set nets [lsort -unique $nets]
+
+if { [llength $nets] > 0 } {
   source [file join [file dirname [info script]] corners.tcl]
   set_routing_layers -signal M2-M7 -clock M5-M7
   remove_fillers

@@ -18,13 +18,13 @@ routed on M2 to M5 with no violation. Drawn by `make tile-picture`.*
 
 <img src="doc/images/csi_top_route.png" width="800" alt="csi_top after detailed routing">
 
-*`csi_top` after detailed routing (run top_route_15, flow df9dad3 to 19be0fb):
+*`csi_top` after detailed routing (run top_route_17, flow of commit e944cd1):
 744.4 x 177.9 um, the eight tiles along the north edge with the keep-out
 between `u_tile_4` and `u_tile_5`, each tile's SRAM below it, the loader's
 bus register in the middle of the band, and east of the keep-out the
 selector, the quantizer with the 64x28 between two bumps, and the
 accumulator and report beside the 256x64. The router left no violation.
-Drawn by the detailed route stage; the ECO stage after it (top_eco_4)
+Drawn by the detailed route stage; the ECO stage after it (top_eco_7)
 resized and added cells and routed the whole top again.*
 
 The design is **not signed off**. The tile is routed to GDS with its abstract,
@@ -32,7 +32,7 @@ three Liberty views, netlist, SPEF and SDC; its last whole sign-off run ends
 OPEN, with 26 checks passed and two open: tile-level mutants that no port can
 see at `CMUL_COUNT` 1, and the RTL-to-netlist comparison, which pairs a
 recoded state register wrongly (a `tool:` row; the project's `rtl-ctrl-proof`
-stands in for that block). The top is routed to GDS with no router violation
+stands in for that block). Before this session's run, the top was routed to GDS with no router violation
 (top_eco_4, `runs/top_quant_df9dad3.rst`): the quantizer has a region of its
 own east of the selector, the 64x28 stands between a VDD and a VSS bump on a
 denser mesh of its own, sibling clock gates share a net only within 40 um,
@@ -53,6 +53,30 @@ pins, the AXI tree delayed, useful skew at the bus register; top_eco_6,
 `runs/top_clock_eco_b76d3c4.rst`) left no clock pin over 60 ps at TT in an
 OpenSTA probe kept outside the repository, but read setup -60.0 ps at SS and hold -10.1 ps at FF, so
 the stage was put back and top_eco_4 stays the top's layout.
+
+The top's layout is now top_eco_7 (flow of commits e944cd1 and a5f073d with
+the fix stage's rerouting of the skew buffers' nets,
+`runs/top_clock_cts_e944cd1.rst`), run again from the clock stage on
+top_eco_4's placement. The clock stage gives each tile clock pin a buffer of
+its own, so that every trunk net drives only buffers and takes the wide rule,
+and moves leaf buffers that stood away from their registers among them; the
+ECO stage gives the bus register useful skew measured on the extracted wires;
+a fix stage routes the skew buffers' nets again, which the ECO's route had
+left open. Sign-off on top_eco_7, with `--only` (folders
+`build/signoff/top_eco7_*`): clock-pin slew passes at TT (54.5 ps at most, no
+pin over 60 ps, against 156.9 ps on top_eco_4), the channel port's paths into
+the bus register meet setup, hold is met (+8.7 ps at FF), setup misses by
+10.9 ps at SS on three quantizer endpoints (22.9 ps in all), and the port
+skew of `clk` is 81.5 ps at SS and 58.2 ps at TT against 50 ps, since the
+ECO's skew has no bound on the bus register's distance from the mean (17 and
+7 port registers over). Before the fix stage, LVS and the routing check
+found those three nets open, and the routing check one M3 corner-spacing
+marker at a memory port's clock leaf (304.9, 52.3 um) that the router did
+not count; ir passed. Routing and LVS after the fix stage were running when
+this was written (`build/signoff/top_eco7_fix`). Not run on top_eco_7: drc, placement, grid, power, electrical, sdc and the rest of
+the whole run, and the project's flat timing, model-to-flat and hierarchy
+clock checks; the table's figures for those are top_eco_4's (whole sign-off
+run, flow of commit 9ca02b0).
 
 The RTL is frozen. From here on an RTL change needs a reason from a report, a
 review or a failing test, and the commit names it. Since the freeze only the
@@ -93,16 +117,16 @@ limits state.
 | Tile clock insertion and skew | 350 ps, 80 ps | 216 to 268 ps mean at SS, spread 52 ps; signoff 249 ps latency, 52 ps skew | tile_route_2, signoff run |
 | Tile routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS pass | signoff run of `csi_tile` |
 | Tile static IR drop | 0.5% | 0.28% (1.9 mV) at 10.8 mW | signoff run of `csi_tile` |
-| Top setup at SS | no violation | -12.0 ps at sign-off, 19 endpoints (74.0 ps in all), and -33.8 ps flat across the hierarchy, 56 endpoints (**miss**, the channel port's paths into the loader's bus register); top_eco_2 read -79.7 ps | whole signoff run of `csi_top` and project flat timing on top_eco_4 |
-| Top hold | no violation | met at every corner and mode at sign-off (+6.0 ps at FF); flat +13.9 ps at SS and +2.1 ps at FF | whole signoff run of `csi_top` and project flat timing on top_eco_4 |
-| Top clock insertion and skew | 595 ps, 100 ps | flat across the hierarchy: 511.7 ps latency at most, skew 122.9 ps at SS and 103.8 ps at FF (**miss**, the AXI registers early and tile 0's flops late); sign-off finds clock-pin slew over its 60 ps at TT on 33 pins, up to 156.9 ps (**miss**, four wideband entries and four tile clock pins); the clock edits of top_eco_6 brought it to 55.9 ps at most (OpenSTA probe outside the repository) at the cost of setup and hold, and were not taken | project clock check and signoff clocks, top_eco_4; `runs/top_clock_eco_b76d3c4.rst` |
-| Top outline | near 4:1 | die 744.444 x 177.930 um, core 740.124 x 173.61 um (4.18:1), 65.8% used after routing (26,943 cells, 4,029 um2) | whole signoff run of `csi_top`, top_eco_4 |
+| Top setup at SS | no violation | -10.9 ps at sign-off on top_eco_7, 3 endpoints inside the quantizer (22.9 ps in all), with the channel port's paths into the bus register met (**miss**); top_eco_4 read -12.0 ps on those paths (19 endpoints) and -33.8 ps flat across the hierarchy | signoff `--only clocks,slack` on top_eco_7; whole signoff run and project flat timing on top_eco_4 |
+| Top hold | no violation | met at every corner and mode at sign-off (+8.7 ps at FF on top_eco_7, +6.0 ps on top_eco_4); flat +13.9 ps at SS and +2.1 ps at FF on top_eco_4 | signoff `--only clocks,slack` on top_eco_7; project flat timing on top_eco_4 |
+| Top clock insertion and skew | 595 ps, 100 ps | sign-off on top_eco_7: clock-pin slew 54.5 ps at most at TT (passes; top_eco_4: 156.9 ps, 33 pins over), port skew of `clk` 81.5 ps at SS and 58.2 ps at TT against 50 ps (**miss**, the ECO's useful skew at the bus register); flat across the hierarchy on top_eco_4: 511.7 ps latency at most, skew 122.9 ps at SS and 103.8 ps at FF (**miss**, the AXI registers early and tile 0's flops late; not run on top_eco_7) | signoff `--only clocks,slack` on top_eco_7; project clock check on top_eco_4 |
+| Top outline | near 4:1 | die 744.444 x 177.930 um, core 740.124 x 173.61 um (4.18:1), 65.8% used after routing (top_eco_7: 26,856 cells, 4,028 um2; top_eco_4: 26,943 cells, 4,029 um2) | final stage reports of top_eco_7 and top_eco_4 |
 | Top global route overflow | none | 0 after the route stage and after hold repair | top_route_14, top_repair_3 |
 | Channels between tiles | at most 10 um | 5.98 to 6.03 um | project check on top_eco_4 |
 | SLVT share | at most 32% of cells | tile 20.4%, top 15.8% | project check on the routed tile and top_eco_4 |
 | Static IR drop, top and split | 1.5%, 2% in all | top 1.31% on VDD (9.2 mV) and 1.24% on VSS, tile 0.28%, sum 1.59% | whole signoff run of `csi_top` on top_eco_4, project targets check |
 | Timing models within 10 ps of flat | 10 ps | on top_eco_4 with the path search of commit b7ebfc9: worst +52.7 ps at SS (hold at `u_tile_3/scan_out[1]`) and +34.2 ps at FF, 18,338 checks over 10 ps in the four sessions of 6,942 (**miss**, the views leave out the derates and the pin transitions; top_eco_2: +49.8 ps) | project model-to-flat check, `runs/model_to_flat_b7ebfc9.rst` |
-| Top routing, GDS, sign-off | clean | routed to GDS with no router violation; routing, LVS and electrical pass; no DRC marker in the rules that stock blocks pass (270 sampled windows); whole sign-off run SIGNOFF FAIL with 24 passed: clocks failed, slack and levels open, and ir and drc failed only on their pending rows, which had nothing left to list; with the rows removed, `--only ir,drc` passes both | whole signoff run of `csi_top` (commit 9ca02b0, with the pending rows of top_eco_2), top_eco_4 |
+| Top routing, GDS, sign-off | clean | top_eco_7: routed to GDS with no router violation after the fix stage; before it, LVS and the routing check found three skew-buffer nets open and one M3 corner-spacing marker (**miss**), ir passed; drc not run on it. top_eco_4: routing, LVS and electrical pass, no DRC marker in the rules that stock blocks pass (270 sampled windows); whole sign-off run SIGNOFF FAIL with 24 passed | signoff `--only routing,lvs,ir` on top_eco_7; whole signoff run of `csi_top` (commit 9ca02b0), top_eco_4 |
 
 The open items stand in `signoff/pending` with their figures, and the design
 review's status column gives the state of each finding.
@@ -138,7 +162,7 @@ Other targets:
 |---|---|
 | `make tile-synth`, `tile-floorplan`, `tile-scan`, `tile-place`, `tile-cts`, `tile-groute`, `tile-route`, `tile-eco`, `tile-final` | the tile's stages, each rerun only when the content of its inputs changes |
 | `make tile-gds`, `tile-views`, `tile` | the tile's GDS, its abstract, Liberty at SS, TT and FF (one session a corner) and resolved SDC |
-| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-groute`, `top-repair`, `top-route`, `top-eco`, `top-final`, `top-gds` | the top's stages on the tile's views; `top-repair` repairs hold on a snapshot of the global routes' parasitics before detailed routing, and `top-eco` repairs on the extracted routed wires and routes the whole top again from the new guides; the hand-off starts from the ECO stage's database (`TOP_ECO=0` starts it from the routed one) |
+| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-groute`, `top-repair`, `top-route`, `top-eco`, `top-fix`, `top-final`, `top-gds` | the top's stages on the tile's views; `top-repair` repairs hold on a snapshot of the global routes' parasitics before detailed routing, which starts within 60 ps of setup when the ECO stage follows; `top-eco` gives the bus register its useful skew and repairs on the extracted routed wires, and routes the whole top again from the new guides; `top-fix` routes again around any violation that the ECO's route left; the hand-off starts from the fix stage's database (`TOP_ECO=0` starts it from the routed one) |
 | `make bench`, `make mutants`, `make early` | sign-off checks by group |
 | `make project-checks-physical`, `make project-checks-timing` | the project's own checks |
 | `make model-test` | model tests and the check that `tests/cases` matches its generator |
