@@ -151,3 +151,10 @@ the ECO's incremental global route starts, so their nets had no guides,
 and the route from guides counted no violation while leaving them open.
 The fix stage now routes the skew buffers' 14 nets again (11 had wires, 3
 had none).
+
+``--only routing,lvs`` after the fix stage (top_fix_1,
+build/signoff/top_eco7_fix): the corner-spacing marker is gone (routing 5
+of 6 items), but the same three nets are open in both checks. The fix stage
+destroyed the wires of 11 of the 14 nets; the three open ones had none, so
+``global_route -end_incremental`` took them as unchanged and gave them no
+guides, and the detailed route again counted no violation.

@@ -72,8 +72,9 @@ ECO's skew has no bound on the bus register's distance from the mean (17 and
 7 port registers over). Before the fix stage, LVS and the routing check
 found those three nets open, and the routing check one M3 corner-spacing
 marker at a memory port's clock leaf (304.9, 52.3 um) that the router did
-not count; ir passed. Routing and LVS after the fix stage were running when
-this was written (`build/signoff/top_eco7_fix`). Not run on top_eco_7: drc, placement, grid, power, electrical, sdc and the rest of
+not count; ir passed. After the fix stage the marker is gone, but the three
+nets are still open (`build/signoff/top_eco7_fix`): they had no wires to
+take, so its incremental route took them as unchanged. Not run on top_eco_7: drc, placement, grid, power, electrical, sdc and the rest of
 the whole run, and the project's flat timing, model-to-flat and hierarchy
 clock checks; the table's figures for those are top_eco_4's (whole sign-off
 run, flow of commit 9ca02b0).
@@ -126,7 +127,7 @@ limits state.
 | SLVT share | at most 32% of cells | tile 20.4%, top 15.8% | project check on the routed tile and top_eco_4 |
 | Static IR drop, top and split | 1.5%, 2% in all | top 1.31% on VDD (9.2 mV) and 1.24% on VSS, tile 0.28%, sum 1.59% | whole signoff run of `csi_top` on top_eco_4, project targets check |
 | Timing models within 10 ps of flat | 10 ps | on top_eco_4 with the path search of commit b7ebfc9: worst +52.7 ps at SS (hold at `u_tile_3/scan_out[1]`) and +34.2 ps at FF, 18,338 checks over 10 ps in the four sessions of 6,942 (**miss**, the views leave out the derates and the pin transitions; top_eco_2: +49.8 ps) | project model-to-flat check, `runs/model_to_flat_b7ebfc9.rst` |
-| Top routing, GDS, sign-off | clean | top_eco_7: routed to GDS with no router violation after the fix stage; before it, LVS and the routing check found three skew-buffer nets open and one M3 corner-spacing marker (**miss**), ir passed; drc not run on it. top_eco_4: routing, LVS and electrical pass, no DRC marker in the rules that stock blocks pass (270 sampled windows); whole sign-off run SIGNOFF FAIL with 24 passed | signoff `--only routing,lvs,ir` on top_eco_7; whole signoff run of `csi_top` (commit 9ca02b0), top_eco_4 |
+| Top routing, GDS, sign-off | clean | top_eco_7: routed to GDS with no router violation, but LVS and the routing check find three skew-buffer nets open (**miss**), before and after the fix stage; one M3 corner-spacing marker before it, cleared by it; ir passed; drc not run on it. top_eco_4: routing, LVS and electrical pass, no DRC marker in the rules that stock blocks pass (270 sampled windows); whole sign-off run SIGNOFF FAIL with 24 passed | signoff `--only routing,lvs,ir` and `--only routing,lvs` on top_eco_7; whole signoff run of `csi_top` (commit 9ca02b0), top_eco_4 |
 
 The open items stand in `signoff/pending` with their figures, and the design
 review's status column gives the state of each finding.
