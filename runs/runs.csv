@@ -77,3 +77,4 @@ top_route_17,csi_top,f00255d,detailed route (probe at SS and FF on its extractio
 top_eco_7a,csi_top,f00255d,ECO first try (skew buffers locked off the sites; final placement check failed; nothing saved),,,,,,,,29,top_clock_cts_e944cd1.rst
 top_eco_7,csi_top,f00255d,ECO with useful skew at the bus register and detailed route (12 passes; three skew nets left open),26856,4028.3,65.8,-10.9,-22.9,8.7,,0,top_clock_cts_e944cd1.rst
 top_fix_1,csi_top,f00255d,fix stage: the 14 nets of the skew buffers routed again,,,,,,,,0,top_clock_cts_e944cd1.rst
+top_fix_2,csi_top,f00255d,fix stage again: unwired skew nets' loads connected again and the skew buffers padded apart (three nets still without wires),,,,-10.9,-22.9,8.5,,0,top_clock_cts_e944cd1.rst

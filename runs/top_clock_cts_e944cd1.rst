@@ -158,3 +158,12 @@ of 6 items), but the same three nets are open in both checks. The fix stage
 destroyed the wires of 11 of the 14 nets; the three open ones had none, so
 ``global_route -end_incremental`` took them as unchanged and gave them no
 guides, and the detailed route again counted no violation.
+
+Two more runs of the fix stage on top_eco_7 followed: one connected a load
+of each unwired net again, so that the incremental route would take it as
+changed, and one also legalised the ten skew buffers apart with a site of
+padding on each side. In both the three nets ended with neither guides nor
+wires (read from the database), while the router counted no violation; the
+cause is not yet known. The hand-off after them read setup -10.9 ps at SS
+and hold +8.5 ps at FF in the final stage's report; the sign-off checks
+were not run again on it.

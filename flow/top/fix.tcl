@@ -44,12 +44,14 @@ if { [llength $boxes] != $markers } {
 puts "fix: $report lists $markers violations on [llength $nets] nets"
 
 # The ECO stage's skew buffers at the bus register go in before its
-# incremental global route starts, so their nets get no guides, and the
-# route from guides left three of them open while it counted no violation
-# (lvs on top_eco_7). Their nets are routed here again.
+# incremental global route starts, and the route from guides left three of
+# their nets without wires while it counted no violation (lvs on
+# top_eco_7). Their nets are routed here again.
 set skew_nets {}
+set skew_cells {}
 foreach inst [$block getInsts] {
   if { [string match *bus_eco_skew_* [$inst getName]] } {
+    lappend skew_cells $inst
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
@@ -67,10 +69,16 @@ if { [llength $nets] > 0 } {
   source [file join [file dirname [info script]] corners.tcl]
   set_routing_layers -signal M2-M7 -clock M5-M7
   remove_fillers
-  # the cells within 1 um of a violation
-  set moved {}
+  # the cells within 1 um of a violation, and the skew buffers
+  # Two to four skew buffers stand in a row, abutting, and three of their
+  # nets got no wire while the router counted no violation; sign-off's trace
+  # of the layout finds them open. With a site of padding on each side they
+  # stand apart. On top_eco_7 the three nets still got neither guides nor
+  # wires after this, after their loads were connected again and after
+  # their wires' removal (three fix runs): the cause is not yet known.
+  set moved $skew_cells
   foreach inst [$block getInsts] {
-    if { [$inst isFixed] || [[$inst getMaster] isBlock] } {
+    if { [$inst isFixed] || [[$inst getMaster] isBlock] || $inst in $moved } {
       continue
     }
     set box [$inst getBBox]
@@ -83,7 +91,7 @@ if { [llength $nets] > 0 } {
       }
     }
   }
-  puts "fix: [llength $moved] cells within 1 um of a violation"
+  puts "fix: [llength $moved] cells within 1 um of a violation or skew buffers"
   # legalise them again with padding, all other cells held
   set locked {}
   foreach inst [$block getInsts] {
@@ -112,6 +120,7 @@ if { [llength $nets] > 0 } {
   }
   set nets [lsort -unique $nets]
   set unrouted 0
+  set unwired 0
   foreach name $nets {
     set net [$block findNet $name]
     if { $net eq "NULL" } {
@@ -120,9 +129,21 @@ if { [llength $nets] > 0 } {
     if { [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]
       incr unrouted
+    } else {
+      # A net without wires would stay out of the incremental route, which
+      # takes only the nets that change: one of its loads is connected
+      # again, meant to give it guides (on top_eco_7 it did not).
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] } {
+          $iterm disconnect
+          $iterm connect $net
+          incr unwired
+          break
+        }
+      }
     }
   }
-  puts "fix: the wires of $unrouted nets go"
+  puts "fix: the wires of $unrouted nets go, and $unwired nets without wires are routed too"
   global_route -end_incremental
   set_thread_count 12
   detailed_route -output_drc $build/fix_drc.rpt -droute_end_iter 20 -drc_report_iter_step 4

@@ -61,8 +61,8 @@ top_eco_4's placement. The clock stage gives each tile clock pin a buffer of
 its own, so that every trunk net drives only buffers and takes the wide rule,
 and moves leaf buffers that stood away from their registers among them; the
 ECO stage gives the bus register useful skew measured on the extracted wires;
-a fix stage routes the skew buffers' nets again, which the ECO's route had
-left open. Sign-off on top_eco_7, with `--only` (folders
+a fix stage is meant to route again the skew buffers' nets, three of which
+the ECO's route left without wires. Sign-off on top_eco_7, with `--only` (folders
 `build/signoff/top_eco7_*`): clock-pin slew passes at TT (54.5 ps at most, no
 pin over 60 ps, against 156.9 ps on top_eco_4), the channel port's paths into
 the bus register meet setup, hold is met (+8.7 ps at FF), setup misses by
@@ -73,8 +73,9 @@ ECO's skew has no bound on the bus register's distance from the mean (17 and
 found those three nets open, and the routing check one M3 corner-spacing
 marker at a memory port's clock leaf (304.9, 52.3 um) that the router did
 not count; ir passed. After the fix stage the marker is gone, but the three
-nets are still open (`build/signoff/top_eco7_fix`): they had no wires to
-take, so its incremental route took them as unchanged. Not run on top_eco_7: drc, placement, grid, power, electrical, sdc and the rest of
+nets are still open (`build/signoff/top_eco7_fix`), and two more fix runs
+(their loads connected again; the buffers legalised apart) left them without
+guides or wires; the cause is not yet known. Not run on top_eco_7: drc, placement, grid, power, electrical, sdc and the rest of
 the whole run, and the project's flat timing, model-to-flat and hierarchy
 clock checks; the table's figures for those are top_eco_4's (whole sign-off
 run, flow of commit 9ca02b0).
