@@ -12,6 +12,10 @@ set_propagated_clock [all_clocks]
 # then rose in 141 ps.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_*}
 
+# The fillers leave first: removed after the parasitics were read, they
+# stopped the next insert_buffer with EST-0104.
+remove_fillers
+
 # time on the extracted wires of the routed top
 define_process_corner -ext_model_index 0 $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -33,6 +37,13 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# The incremental global route starts before any edit, so that it routes
+# every net that the edits make. The skew buffers of the first top_eco_7
+# went in before it started, and three of their nets got neither guides nor
+# wires (lvs and routing found them open).
+set_routing_layers -signal M2-M7 -clock M5-M7
+global_route -start_incremental
+
 # useful skew at the loader's bus register, on the extracted wires
 # The channel port's inputs reach the bus register at the tiles' midpoint
 # through the loader's decode and 360 um of repeated wire, about 500 ps at
@@ -47,14 +58,19 @@ foreach inst [$block getInsts] {
 # are timed: while the worst setup slack at the data inputs of the flops
 # behind the register's clock gate, or of its ungated flops on one leaf, is
 # under 20 ps and their outputs keep more than 55 ps, a BUFx2 (about 20 ps)
-# goes in ahead of that gate or those flops. The bound of 20 ps allows for
-# this session, with both corners loaded, reading the same path 11 ps better
+# goes in ahead of that gate or those flops, as long as their clock stays
+# within 42 ps of the clock's mean arrival at both corners. Sign-off holds
+# the registers on port paths within 50 ps of that mean (5% of the period)
+# at every corner; without this bound the first top_eco_7 put four stages
+# ahead of some cfg_skip_fraction flops, 81.5 ps after the mean at SS. The
+# 8 ps left cover the new nets' wires, which have no parasitics here, and
+# the clock nets' new routes. The
+# slack target of 20 ps allows for this session, with both corners loaded,
+# reading the same path 11 ps better
 # than sign-off's one corner does (-5.3 against -16.2 ps on top_eco_4's
 # routed wires): the port budget's reference register then lies nearer the
-# start of the tree. The buffers go in before the fillers leave: with the
-# fillers removed after the parasitics were read, insert_buffer stopped with
-# EST-0104. Their short nets have no extracted wires; the repair below and
-# the hand-off's extraction see them.
+# start of the tree. The mean itself reads as in sign-off. The buffers'
+# short nets have no extracted wires; the hand-off's extraction sees them.
 set block [ord::get_db_block]
 # the worst setup slack in ps at one pin of each flop in a list of clock pins
 # (get_property gives it in the SDC's unit, ps)
@@ -72,6 +88,39 @@ proc eco_bus_slack {clock_pins pin} {
     error "eco: no setup slack at the $pin pins of [lindex $clock_pins 0] and the rest"
   }
   return $worst
+}
+# The latest clock arrival in ps at a list of clock pins at one corner: at
+# each pin, the midpoint of its early and late arrival, as the port-skew
+# bound takes it
+proc eco_bus_arrival {clock_pins corner} {
+  # bring the arrivals up to date after an insert_buffer: a path iterator
+  # alone reads the search as it was (the first try of this stage read each
+  # target's first skew buffer as adding nothing)
+  sta::worst_slack_cmd max
+  set latest ""
+  foreach clock_pin $clock_pins {
+    set vertex [lindex [[get_pins $clock_pin] vertices] 0]
+    set times {}
+    foreach side {min max} {
+      set paths [$vertex path_iterator rise $side]
+      while { [$paths has_next] } {
+        set path [$paths next]
+        if { [regexp "^\\S+ $corner \\S+ clk \\^ \\(clock prop\\)" [$path tag]] } {
+          lappend times [$path arrival]
+        }
+      }
+      $paths finish
+    }
+    if { [llength $times] < 2 } {
+      error "eco: no early and late arrival of clk at $clock_pin at the $corner corner"
+    }
+    set arrival [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+    set arrival [sta::time_sta_ui $arrival]
+    if { $latest eq "" || $arrival > $latest } {
+      set latest $arrival
+    }
+  }
+  return $latest
 }
 # The flops behind a net, through the tree's buffers
 proc eco_flops_below {net} {
@@ -125,6 +174,13 @@ dict for {net pins} $leaves {
   lappend targets [list $pins $pins]
 }
 set skew_buffers 0
+set skew_bound 42.0
+set mean [dict create]
+foreach corner {slow fast} {
+  dict set mean $corner [mean_clock_arrival clk $corner]
+}
+puts [format "eco: mean clock arrival of clk %.1f ps at the slow corner, %.1f ps at the fast" \
+  [dict get $mean slow] [dict get $mean fast]]
 foreach target $targets {
   lassign $target load_pins below
   if { ![llength $below] } {
@@ -133,7 +189,23 @@ foreach target $targets {
   set d_before [eco_bus_slack $below D]
   set q_before [eco_bus_slack $below QN]
   set added 0
+  # a stage's delay at each corner, from the last one added
+  set step [dict create slow 20.0 fast 12.0]
+  set late [dict create]
+  foreach corner {slow fast} {
+    dict set late $corner [eco_bus_arrival $below $corner]
+  }
+  set late_before [dict get $late slow]
   while { [eco_bus_slack $below D] < 20.0 && [eco_bus_slack $below QN] > 55.0 && $added < 4 } {
+    set room 1
+    foreach corner {slow fast} {
+      if { [dict get $late $corner] + [dict get $step $corner] > [dict get $mean $corner] + $skew_bound } {
+        set room 0
+      }
+    }
+    if { !$room } {
+      break
+    }
     set sum_x 0.0
     set sum_y 0.0
     set loads {}
@@ -153,17 +225,20 @@ foreach target $targets {
       -buffer_name bus_eco_skew_$skew_buffers
     incr added
     incr skew_buffers
+    foreach corner {slow fast} {
+      set now [eco_bus_arrival $below $corner]
+      dict set step $corner [expr {max(5.0, $now - [dict get $late $corner])}]
+      dict set late $corner $now
+    }
   }
-  puts [format "eco: bus register %-40s %3d flops, setup slack in %.1f -> %.1f ps, out %.1f -> %.1f ps, %d buffers" \
+  puts [format "eco: bus register %-40s %3d flops, setup slack in %.1f -> %.1f ps, out %.1f -> %.1f ps, %d buffers, clock %+.1f -> %+.1f ps from the mean at the slow corner" \
     "[lindex $load_pins 0][expr {[llength $load_pins] > 1 ? " and [expr {[llength $load_pins] - 1}] more" : ""}]" \
-    [llength $below] $d_before [eco_bus_slack $below D] $q_before [eco_bus_slack $below QN] $added]
+    [llength $below] $d_before [eco_bus_slack $below D] $q_before [eco_bus_slack $below QN] $added \
+    [expr {$late_before - [dict get $mean slow]}] [expr {[dict get $late slow] - [dict get $mean slow]}]]
 }
 puts "eco: $skew_buffers buffers of useful skew at the bus register"
 
 # repair hold and the worst setup paths in place
-remove_fillers
-set_routing_layers -signal M2-M7 -clock M5-M7
-global_route -start_incremental
 
 # The AXI reset register, which an earlier version of this stage moved to
 # the AXI slave, is placed there by the placement stage's west guide.
@@ -172,9 +247,12 @@ set block [ord::get_db_block]
 # The margins cover the full route again below. Between a global route's
 # estimate and the detailed routes, the worst hold moved by 2 to 12 ps and
 # the worst setup by 1 to 23 ps (top_route_11, top_route_13), either way.
+# The setup margin of 12 ps also covers the 11 ps by which this session
+# reads the port paths better than sign-off; with 5 ps, three quantizer
+# paths of top_eco_7 missed by up to 10.9 ps after the route.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
-repair_timing -setup -setup_margin 5 -repair_tns 0 -max_passes 20
+repair_timing -setup -setup_margin 12 -repair_tns 0 -max_passes 20
 puts "eco: [adopt_region_cells] new cells joined the region they stand in"
 set locked {}
 foreach inst [$block getInsts] {
@@ -215,6 +293,11 @@ foreach net [$block getNets] {
 }
 puts "eco: $changed new, resized or moved cells; the wires of all $unrouted signal nets go"
 global_route -end_incremental
+source [file join [file dirname [info script]] netcheck.tcl]
+set open [top_unrouted_nets guides]
+if { [llength $open] } {
+  error "eco: [llength $open] signal nets without guides: [lrange $open 0 9]"
+}
 
 # route and fill again
 # The router may take up to 20 passes. With the 64x28 in the middle of the
@@ -228,6 +311,8 @@ filler_placement [concat {*}[lmap flavour {R L SL} { list FILLERxp5_ASAP7_75t_$f
 global_connect
 check_placement
 write_db $build/9_eco.odb
+set open [top_unrouted_nets wires]
+puts "eco: [llength $open] signal nets without wires after the route[expr {[llength $open] ? ": [lrange $open 0 9]" : ""}]"
 
 # report on the new wires' estimate
 estimate_parasitics -global_routing

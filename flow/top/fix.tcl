@@ -7,8 +7,8 @@
 # and of the cells beside them. This stage moves apart the cells around each
 # violation that the router lists, with one site of padding on each side,
 # takes the wires of every net on those cells and on the listed nets, and
-# routes them again. With no violation listed and no skew buffer it copies
-# the database.
+# routes them again. Then it swaps cells on the paths that still miss setup
+# on the extracted wires to their SLVT twins, which changes no wire.
 
 set build $::env(TOP_BUILD)
 read_db $build/9_eco.odb
@@ -43,40 +43,23 @@ if { [llength $boxes] != $markers } {
 }
 puts "fix: $report lists $markers violations on [llength $nets] nets"
 
-# The ECO stage's skew buffers at the bus register go in before its
-# incremental global route starts, and the route from guides left three of
-# their nets without wires while it counted no violation (lvs on
-# top_eco_7). Their nets are routed here again.
-set skew_nets {}
-set skew_cells {}
-foreach inst [$block getInsts] {
-  if { [string match *bus_eco_skew_* [$inst getName]] } {
-    lappend skew_cells $inst
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
-        lappend skew_nets [$net getName]
-      }
-    }
-  }
+# A signal net that the ECO stage's route left without wires cannot be
+# mended here: the incremental global route gives no guides to a net that
+# it did not see change (three skew-buffer nets of the first top_eco_7,
+# whose buffers went in before that route started; the ECO stage now
+# starts it first and checks the guides).
+source [file join [file dirname [info script]] netcheck.tcl]
+set open [top_unrouted_nets wires]
+if { [llength $open] } {
+  error "fix: [llength $open] signal nets without wires in 9_eco.odb: [lrange $open 0 9]"
 }
-set skew_nets [lsort -unique $skew_nets]
-puts "fix: [llength $skew_nets] nets on the ECO stage's skew buffers"
-lappend nets {*}$skew_nets
-set nets [lsort -unique $nets]
 
 if { [llength $nets] > 0 } {
   source [file join [file dirname [info script]] corners.tcl]
   set_routing_layers -signal M2-M7 -clock M5-M7
   remove_fillers
-  # the cells within 1 um of a violation, and the skew buffers
-  # Two to four skew buffers stand in a row, abutting, and three of their
-  # nets got no wire while the router counted no violation; sign-off's trace
-  # of the layout finds them open. With a site of padding on each side they
-  # stand apart. On top_eco_7 the three nets still got neither guides nor
-  # wires after this, after their loads were connected again and after
-  # their wires' removal (three fix runs): the cause is not yet known.
-  set moved $skew_cells
+  # the cells within 1 um of a violation
+  set moved {}
   foreach inst [$block getInsts] {
     if { [$inst isFixed] || [[$inst getMaster] isBlock] || $inst in $moved } {
       continue
@@ -91,7 +74,7 @@ if { [llength $nets] > 0 } {
       }
     }
   }
-  puts "fix: [llength $moved] cells within 1 um of a violation or skew buffers"
+  puts "fix: [llength $moved] cells within 1 um of a violation"
   # legalise them again with padding, all other cells held
   set locked {}
   foreach inst [$block getInsts] {
@@ -120,7 +103,6 @@ if { [llength $nets] > 0 } {
   }
   set nets [lsort -unique $nets]
   set unrouted 0
-  set unwired 0
   foreach name $nets {
     set net [$block findNet $name]
     if { $net eq "NULL" } {
@@ -129,21 +111,9 @@ if { [llength $nets] > 0 } {
     if { [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]
       incr unrouted
-    } else {
-      # A net without wires would stay out of the incremental route, which
-      # takes only the nets that change: one of its loads is connected
-      # again, meant to give it guides (on top_eco_7 it did not).
-      foreach iterm [$net getITerms] {
-        if { [$iterm isInputSignal] } {
-          $iterm disconnect
-          $iterm connect $net
-          incr unwired
-          break
-        }
-      }
     }
   }
-  puts "fix: the wires of $unrouted nets go, and $unwired nets without wires are routed too"
+  puts "fix: the wires of $unrouted nets go"
   global_route -end_incremental
   set_thread_count 12
   detailed_route -output_drc $build/fix_drc.rpt -droute_end_iter 20 -drc_report_iter_step 4
@@ -154,5 +124,45 @@ if { [llength $nets] > 0 } {
   set left [regexp -all {violation type:} [read $file]]
   close $file
   puts "fix: $left violations left"
+  set open [top_unrouted_nets wires]
+  if { [llength $open] } {
+    error "fix: [llength $open] signal nets without wires after the route: [lrange $open 0 9]"
+  }
 }
+
+# setup repair by threshold voltage on the extracted wires
+# On top_eco_7 three quantizer paths missed setup by up to 10.9 ps at SS
+# after the ECO stage's route, which its own repair had met on the global
+# routes; most of their cells were SLVT already, but the capturing flop
+# (SDFHx1, RVT) and two gates were not. Swapping flavours moves no wire.
+source [file join [file dirname [info script]] corners.tcl]
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] constraints.tcl]
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+file mkdir $build/fix
+write_spef $build/fix/route.spef
+read_spef -corner slow $build/fix/route.spef
+read_spef -corner fast $build/fix/route.spef
+puts [format "fix: before the swap, setup WNS %.1f ps, hold WNS %.1f ps" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+source [file join [file dirname [info script]] vtswap.tcl]
+# The margin of 3 ps covers the stage's reading against sign-off's, which
+# matched to 0.1 ps on the quantizer's paths of top_eco_7; a cell swapped
+# keeps 15 ps of hold slack at its output.
+set swapped [top_vt_swap 3.0 15.0 8]
+set slvt 0
+set cells 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] ne "CORE" } {
+    continue
+  }
+  incr cells
+  if { [string match *_SL [[$inst getMaster] getName]] } {
+    incr slvt
+  }
+}
+puts [format "fix: %d cells swapped to SLVT; setup WNS %.1f ps, hold WNS %.1f ps; SLVT %d of %d core cells" \
+  $swapped [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] $slvt $cells]
 write_db $build/9_fix.odb

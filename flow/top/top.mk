@@ -213,7 +213,7 @@ top-picture: $(TOP_BUILD)/8_route.odb
 # It extracts the routed wires itself, and the hand-off stage starts from
 # its database.
 $(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/8_route.odb flow/top/eco.tcl flow/top/corners.tcl \
-		flow/top/constraints.tcl flow/top/regions.tcl top-force
+		flow/top/constraints.tcl flow/top/regions.tcl flow/top/netcheck.tcl top-force
 	$(call top_checksum,$(TOP_TILE_CORNERS))
 
 $(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/eco.inputs
@@ -222,8 +222,9 @@ $(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/eco.inputs
 
 # Routing fix after the ECO stage
 # It routes again around the violations that the ECO stage's detailed route
-# left, and copies the database when there are none.
-$(TOP_BUILD)/fix.inputs: $(TOP_BUILD)/9_eco.odb flow/top/fix.tcl flow/top/corners.tcl top-force
+# left, and swaps cells on paths that miss setup to SLVT.
+$(TOP_BUILD)/fix.inputs: $(TOP_BUILD)/9_eco.odb flow/top/fix.tcl flow/top/corners.tcl \
+  flow/top/netcheck.tcl flow/top/vtswap.tcl flow/top/constraints.tcl $(TOP_SDC) top-force
 	$(top_checksum)
 
 $(TOP_BUILD)/9_fix.odb: $(TOP_BUILD)/fix.inputs
