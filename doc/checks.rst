@@ -426,6 +426,14 @@ Each check was run once on a bad input and failed as shown.
    * - ``targets-check``
      - no final database
      - ``database build/csi_tile/final/csi_tile.odb is missing``, FAIL
+   * - the top flow's open-net guard (``flow/top/netcheck.tcl``, which
+       stops the ECO stage on a net without guides and the fix stage on a
+       net without wires)
+     - top_eco_7's ``9_fix.odb``, whose three skew-buffer nets lvs found
+       open
+     - ``u_loader/u_payload_gate/net9091``, ``net9092`` and ``net9095``
+       listed both as nets without guides and as nets without wires, and
+       no other net
 
 
 Last results

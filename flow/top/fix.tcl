@@ -7,8 +7,9 @@
 # and of the cells beside them. This stage moves apart the cells around each
 # violation that the router lists, with one site of padding on each side,
 # takes the wires of every net on those cells and on the listed nets, and
-# routes them again. Then it swaps cells on the paths that still miss setup
-# on the extracted wires to their SLVT twins, which changes no wire.
+# routes them again. Then it chooses cells on the paths that still miss
+# setup on the extracted wires to swap to their SLVT twins, which changes no
+# wire, and fix_apply.tcl swaps them in the routed database.
 
 set build $::env(TOP_BUILD)
 read_db $build/9_eco.odb
@@ -135,13 +136,18 @@ if { [llength $nets] > 0 } {
 # after the ECO stage's route, which its own repair had met on the global
 # routes; most of their cells were SLVT already, but the capturing flop
 # (SDFHx1, RVT) and two gates were not. Swapping flavours moves no wire.
+# The extraction orders the database's wires again, and a net whose router
+# stub of 3 nm ended in an extension of 0 then lost 6 nm of its wire in the
+# GDS (lvs on the first top_eco_8, two places). So the routed database is
+# written first, and the next stage (fix_apply.tcl) applies the swaps to it.
+file mkdir $build/fix
+write_db $build/fix/routed.odb
 source [file join [file dirname [info script]] corners.tcl]
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] constraints.tcl]
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-file mkdir $build/fix
 write_spef $build/fix/route.spef
 read_spef -corner slow $build/fix/route.spef
 read_spef -corner fast $build/fix/route.spef
@@ -151,7 +157,18 @@ source [file join [file dirname [info script]] vtswap.tcl]
 # The margin of 3 ps covers the stage's reading against sign-off's, which
 # matched to 0.1 ps on the quantizer's paths of top_eco_7; a cell swapped
 # keeps 15 ps of hold slack at its output.
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 set swapped [top_vt_swap 3.0 15.0 8]
+set file [open $build/fix/swaps.txt w]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne [dict get $masters [$inst getName]] } {
+    puts $file [list [$inst getName] [[$inst getMaster] getName]]
+  }
+}
+close $file
 set slvt 0
 set cells 0
 foreach inst [$block getInsts] {
@@ -165,4 +182,3 @@ foreach inst [$block getInsts] {
 }
 puts [format "fix: %d cells swapped to SLVT; setup WNS %.1f ps, hold WNS %.1f ps; SLVT %d of %d core cells" \
   $swapped [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] $slvt $cells]
-write_db $build/9_fix.odb

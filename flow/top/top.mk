@@ -223,13 +223,15 @@ $(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/eco.inputs
 # Routing fix after the ECO stage
 # It routes again around the violations that the ECO stage's detailed route
 # left, and swaps cells on paths that miss setup to SLVT.
-$(TOP_BUILD)/fix.inputs: $(TOP_BUILD)/9_eco.odb flow/top/fix.tcl flow/top/corners.tcl \
+$(TOP_BUILD)/fix.inputs: $(TOP_BUILD)/9_eco.odb flow/top/fix.tcl flow/top/fix_apply.tcl flow/top/corners.tcl \
   flow/top/netcheck.tcl flow/top/vtswap.tcl flow/top/constraints.tcl $(TOP_SDC) top-force
 	$(top_checksum)
 
 $(TOP_BUILD)/9_fix.odb: $(TOP_BUILD)/fix.inputs
 	$(call top_stage,fix)
 	@grep "^fix:" $(TOP_BUILD)/fix.log | sed 's/^/top: /'
+	$(call top_stage,fix_apply)
+	@grep "^fix_apply:" $(TOP_BUILD)/fix_apply.log | sed 's/^/top: /'
 
 .PHONY: top-eco top-fix
 top-eco: $(TOP_BUILD)/9_eco.odb
