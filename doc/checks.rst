@@ -439,20 +439,25 @@ Each check was run once on a bad input and failed as shown.
 Last results
 ============
 
-On the routed top top_eco_4 (RTL f00255d, flow 9ca02b0), ``make scan-top
-four-state rtl-ctrl-proof`` gave: ``scan-top`` PASS (four chains of 8,512
-and two of 2,264 flops), ``four-state`` PASS (RTL) and ``rtl-ctrl-proof``
-PASS; ``scan-tile`` was not run again, since the tile is unchanged (PASS on
-top_eco_2, four chains of 1,064 flops). ``make targets-check``, on the
-report of the top's whole sign-off run, FAIL on the tile's utilization
-(61.7% against 58%) only: the top's drop (1.309% against its 1.5%), the sum
-(1.586% against 2%), the channels (5.98 to 6.03 um) and the SLVT shares
-(tile 20.4%, top 15.8%) pass. The flat and clock verdicts of ``make
-project-checks-timing``, run with the scripts of commit 127321e (the flat
-and clock parts are unchanged since), FAIL: flat SS func setup -33.8 ps (56
-endpoints), hold met (+13.9 ps SS, +2.1 ps FF); clock skew across the
-hierarchy 122.9 ps at SS and 103.8 ps at FF against 100 ps. The model
-verdict was not run on top_eco_4; on top_eco_2, with the path search of
-commit b7ebfc9, it fails with 5,659 of 6,942 checks at SS in ``func`` over
-10 ps (``runs/model_to_flat_b7ebfc9.rst``).
+On the routed top top_eco_8 (RTL f00255d, flow of commits 79ba192 and
+6ec9d25), ``make scan-top four-state`` gave: ``scan-top`` PASS (four chains
+of 8,512 and two of 2,264 flops, all 38,576 scan flops on a chain),
+``four-state`` PASS (RTL, 400 cycles with no unknown control output).
+``scan-tile`` and ``rtl-ctrl-proof`` were not run again, since the tile and
+the RTL are unchanged (``scan-tile`` PASS on top_eco_2, four chains of
+1,064 flops; ``rtl-ctrl-proof`` PASS on top_eco_4). ``make targets-check``,
+on the report of the top's whole sign-off run, FAIL on the tile's
+utilization (61.7% against 58%) only: the top's drop (1.241% against its
+1.5%), the sum (1.518% against 2%), the channels (5.98 to 6.03 um) and the
+SLVT shares (tile 20.4%, top 16.2%) pass. ``make project-checks-timing``
+(scripts of commit b7ebfc9, build/timing_eco8) FAIL on all three verdicts:
+flat SS func setup -3.3 ps on two clock-gate enables (``rpt_ready`` into
+the report's data gate, and ``u_loader/ld_tile[1]`` into a FIFO gate of
+``u_tile_0``), hold met (+26.7 ps SS, +7.0 ps FF); clock skew across the
+hierarchy 110.1 ps at SS (84.1 ps at FF) against 100 ps, with the AXI
+registers earliest (422.9 ps) and tile 5's flops latest (533.0 ps), 81.0 ps
+without the AXI registers; the tile views differ from flat timing by up to
++57.7 ps at SS and +36.9 ps at FF, 16,118 checks over 10 ps. On top_eco_4
+the flat verdict read -33.8 ps (56 endpoints) and the clock verdict
+122.9 ps.
 The four-state check runs on the RTL only.

@@ -78,3 +78,7 @@ top_eco_7a,csi_top,f00255d,ECO first try (skew buffers locked off the sites; fin
 top_eco_7,csi_top,f00255d,ECO with useful skew at the bus register and detailed route (12 passes; three skew nets left open),26856,4028.3,65.8,-10.9,-22.9,8.7,,0,top_clock_cts_e944cd1.rst
 top_fix_1,csi_top,f00255d,fix stage: the 14 nets of the skew buffers routed again,,,,,,,,0,top_clock_cts_e944cd1.rst
 top_fix_2,csi_top,f00255d,fix stage again: unwired skew nets' loads connected again and the skew buffers padded apart (three nets still without wires),,,,-10.9,-22.9,8.5,,0,top_clock_cts_e944cd1.rst
+top_eco_8a,csi_top,f00255d,ECO first try with bounded skew (arrivals read before the search was updated; stopped in its route),,,,,,,,,top_eco_bound_79ba192.rst
+top_eco_8,csi_top,f00255d,ECO with incremental route before the skew buffers and skew within 42 ps of the mean (14 passes),,,,-10.7,,7.7,,0,top_eco_bound_79ba192.rst
+top_fix_3a,csi_top,f00255d,fix stage with the swaps in the extracting session (lvs: two router stubs short in the GDS),,,,2.8,0.0,7.7,,0,top_eco_bound_79ba192.rst
+top_fix_3,csi_top,f00255d,fix stage: 15 cells to SLVT on the extracted wires (routed database written before extraction),26844,4027.6,65.8,2.8,0.0,7.7,,0,top_eco_bound_79ba192.rst

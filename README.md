@@ -24,61 +24,45 @@ between `u_tile_4` and `u_tile_5`, each tile's SRAM below it, the loader's
 bus register in the middle of the band, and east of the keep-out the
 selector, the quantizer with the 64x28 between two bumps, and the
 accumulator and report beside the 256x64. The router left no violation.
-Drawn by the detailed route stage; the ECO stage after it (top_eco_7)
-resized and added cells and routed the whole top again.*
+Drawn by the detailed route stage; the ECO stage after it (top_eco_8,
+the hand-off) resized and added cells and routed the whole top again.*
 
 The design is **not signed off**. The tile is routed to GDS with its abstract,
 three Liberty views, netlist, SPEF and SDC; its last whole sign-off run ends
 OPEN, with 26 checks passed and two open: tile-level mutants that no port can
 see at `CMUL_COUNT` 1, and the RTL-to-netlist comparison, which pairs a
 recoded state register wrongly (a `tool:` row; the project's `rtl-ctrl-proof`
-stands in for that block). Before this session's run, the top was routed to GDS with no router violation
-(top_eco_4, `runs/top_quant_df9dad3.rst`): the quantizer has a region of its
-own east of the selector, the 64x28 stands between a VDD and a VSS bump on a
-denser mesh of its own, sibling clock gates share a net only within 40 um,
-and the trunk's wide rule is three times the minimum width. Its whole
-sign-off run (`runs/signoff.csv`) passes routing, LVS, electrical, gate
-simulation, RTL and netlist comparison and SDC, and hold is met at every
-corner. The static drop reads 1.31% on VDD and 1.24% on VSS, under 1.5%;
-that run failed ir and drc only on their pending rows from top_eco_2, which
-are removed, and both pass in a run of their own (`--only ir,drc`). Open (`signoff/pending`):
-setup -12.0 ps at SS on the channel port's paths into the loader's bus
-register, clock-pin slew over 60 ps at TT on four wideband entries and four
-tile clock pins, and levels, which waits for the tile's PASS. The deck finds no
-marker in the rules that stock blocks pass.
-The project's clock check across the hierarchy reads 122.9 ps of skew at SS
-against 100 ps. An ECO stage with clock edits on the routed top (leaf
-buffers moved to their registers, buffers of their own at six tile clock
-pins, the AXI tree delayed, useful skew at the bus register; top_eco_6,
-`runs/top_clock_eco_b76d3c4.rst`) left no clock pin over 60 ps at TT in an
-OpenSTA probe kept outside the repository, but read setup -60.0 ps at SS and hold -10.1 ps at FF, so
-the stage was put back and top_eco_4 stays the top's layout.
+stands in for that block; tried again with signoff 1.6d on 2026-12-27,
+`--only rtl`, with the same result).
 
-The top's layout is now top_eco_7 (flow of commits e944cd1 and a5f073d with
-the fix stage's rerouting of the skew buffers' nets,
-`runs/top_clock_cts_e944cd1.rst`), run again from the clock stage on
-top_eco_4's placement. The clock stage gives each tile clock pin a buffer of
-its own, so that every trunk net drives only buffers and takes the wide rule,
-and moves leaf buffers that stood away from their registers among them; the
-ECO stage gives the bus register useful skew measured on the extracted wires;
-a fix stage is meant to route again the skew buffers' nets, three of which
-the ECO's route left without wires. Sign-off on top_eco_7, with `--only` (folders
-`build/signoff/top_eco7_*`): clock-pin slew passes at TT (54.5 ps at most, no
-pin over 60 ps, against 156.9 ps on top_eco_4), the channel port's paths into
-the bus register meet setup, hold is met (+8.7 ps at FF), setup misses by
-10.9 ps at SS on three quantizer endpoints (22.9 ps in all), and the port
-skew of `clk` is 81.5 ps at SS and 58.2 ps at TT against 50 ps, since the
-ECO's skew has no bound on the bus register's distance from the mean (17 and
-7 port registers over). Before the fix stage, LVS and the routing check
-found those three nets open, and the routing check one M3 corner-spacing
-marker at a memory port's clock leaf (304.9, 52.3 um) that the router did
-not count; ir passed. After the fix stage the marker is gone, but the three
-nets are still open (`build/signoff/top_eco7_fix`), and two more fix runs
-(their loads connected again; the buffers legalised apart) left them without
-guides or wires; the cause is not yet known. Not run on top_eco_7: drc, placement, grid, power, electrical, sdc and the rest of
-the whole run, and the project's flat timing, model-to-flat and hierarchy
-clock checks; the table's figures for those are top_eco_4's (whole sign-off
-run, flow of commit 9ca02b0).
+The top's layout is top_eco_8 (`runs/top_eco_bound_79ba192.rst`): the
+clock stage and routes of top_eco_7 (flow of commit e944cd1,
+`runs/top_clock_cts_e944cd1.rst`), then the ECO and fix stages of commits
+79ba192 and 6ec9d25. The clock stage gives each tile clock pin a buffer of
+its own, so that every trunk net drives only buffers and takes the wide
+rule. The ECO stage starts its incremental global route before any edit,
+stops if a signal net has no guides, and puts useful skew ahead of the
+loader's bus register only while that register's clock stays within 42 ps
+of the clock's mean at both corners. The fix stage swaps 15 cells on the
+paths under 3 ps of setup slack to their SLVT twins on the extracted wires,
+in the database as it was routed. Its whole sign-off run (signoff 1.6d,
+`runs/signoff.csv`) ends SIGNOFF OPEN with 28 checks passed and one open,
+levels, which needs the tile's PASS: slack (setup +2.8 ps at SS, hold
++7.7 ps at FF), clocks (port skew 36.7 ps against 50 ps, clock-pin slew
+54.4 ps at TT against 60 ps), routing, LVS, DRC, IR (1.24%), electrical,
+gate simulation and the rest pass. The top's `signoff/pending` rows for
+slack, clocks, LVS and routing are removed.
+
+The project's own checks on top_eco_8 (`doc/checks.rst`, section Last
+results): scan shift through the top's six chains and the four-state
+simulation pass; the physical targets pass except the tile's utilization
+(61.7% against 58%); flat timing across the hierarchy misses setup by
+3.3 ps at SS on two clock-gate enables (top_eco_4: -33.8 ps on 56
+endpoints), hold met; the clock check across the hierarchy reads 110.1 ps
+of skew at SS against 100 ps (81.0 ps without the AXI registers, which the
+clock stage lines up on the placement estimate and which come 45 ps before
+clk's mean on the routed wires); the tile views differ from flat timing by
+up to 57.7 ps (16,118 checks over 10 ps).
 
 The RTL is frozen. From here on an RTL change needs a reason from a report, a
 review or a failing test, and the commit names it. Since the freeze only the
@@ -107,7 +91,7 @@ limits state.
 |---|---|---|---|
 | Subband time at two multipliers | 12,500 cycles | 9,860 (19,719 at `CMUL_COUNT` 1) | signoff bench, RTL dff168a |
 | Report time at two multipliers | 28,000 cycles | 20,488 (40,976 at `CMUL_COUNT` 1) | signoff bench, RTL dff168a |
-| Testbench runs | all pass | 7 of 7 pass at both levels; gate simulation passes on the tile's synthesized and final netlists and on the routed top's netlist (tiles from RTL) from four starts | signoff bench and gatesim, RTL f00255d (top netlist of top_eco_4) |
+| Testbench runs | all pass | 7 of 7 pass at both levels; gate simulation passes on the tile's synthesized and final netlists and on the routed top's netlist (tiles from RTL) from four starts | signoff bench and gatesim, RTL f00255d (top netlist of top_eco_8) |
 | Coverage | 90% of lines and branches | tile 100% and 100%, top 99.9% and 99.9% (exclusions in `doc/verification.rst`) | signoff coverage, RTL dff168a |
 | Mutants, whole design | 85% of 30, 70% of 20 control | 100% and 90% | whole signoff run of `csi_top`, RTL f00255d |
 | Mutants, tile draw | 85% of 30, 70% of 20 control | 80% and 85% (**miss**, survivors unreachable at the ports with `CMUL_COUNT` 1) | whole signoff run of `csi_tile`, RTL f00255d |
@@ -119,16 +103,16 @@ limits state.
 | Tile clock insertion and skew | 350 ps, 80 ps | 216 to 268 ps mean at SS, spread 52 ps; signoff 249 ps latency, 52 ps skew | tile_route_2, signoff run |
 | Tile routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS pass | signoff run of `csi_tile` |
 | Tile static IR drop | 0.5% | 0.28% (1.9 mV) at 10.8 mW | signoff run of `csi_tile` |
-| Top setup at SS | no violation | -10.9 ps at sign-off on top_eco_7, 3 endpoints inside the quantizer (22.9 ps in all), with the channel port's paths into the bus register met (**miss**); top_eco_4 read -12.0 ps on those paths (19 endpoints) and -33.8 ps flat across the hierarchy | signoff `--only clocks,slack` on top_eco_7; whole signoff run and project flat timing on top_eco_4 |
-| Top hold | no violation | met at every corner and mode at sign-off (+8.7 ps at FF on top_eco_7, +6.0 ps on top_eco_4); flat +13.9 ps at SS and +2.1 ps at FF on top_eco_4 | signoff `--only clocks,slack` on top_eco_7; project flat timing on top_eco_4 |
-| Top clock insertion and skew | 595 ps, 100 ps | sign-off on top_eco_7: clock-pin slew 54.5 ps at most at TT (passes; top_eco_4: 156.9 ps, 33 pins over), port skew of `clk` 81.5 ps at SS and 58.2 ps at TT against 50 ps (**miss**, the ECO's useful skew at the bus register); flat across the hierarchy on top_eco_4: 511.7 ps latency at most, skew 122.9 ps at SS and 103.8 ps at FF (**miss**, the AXI registers early and tile 0's flops late; not run on top_eco_7) | signoff `--only clocks,slack` on top_eco_7; project clock check on top_eco_4 |
-| Top outline | near 4:1 | die 744.444 x 177.930 um, core 740.124 x 173.61 um (4.18:1), 65.8% used after routing (top_eco_7: 26,856 cells, 4,028 um2; top_eco_4: 26,943 cells, 4,029 um2) | final stage reports of top_eco_7 and top_eco_4 |
-| Top global route overflow | none | 0 after the route stage and after hold repair | top_route_14, top_repair_3 |
-| Channels between tiles | at most 10 um | 5.98 to 6.03 um | project check on top_eco_4 |
-| SLVT share | at most 32% of cells | tile 20.4%, top 15.8% | project check on the routed tile and top_eco_4 |
-| Static IR drop, top and split | 1.5%, 2% in all | top 1.31% on VDD (9.2 mV) and 1.24% on VSS, tile 0.28%, sum 1.59% | whole signoff run of `csi_top` on top_eco_4, project targets check |
-| Timing models within 10 ps of flat | 10 ps | on top_eco_4 with the path search of commit b7ebfc9: worst +52.7 ps at SS (hold at `u_tile_3/scan_out[1]`) and +34.2 ps at FF, 18,338 checks over 10 ps in the four sessions of 6,942 (**miss**, the views leave out the derates and the pin transitions; top_eco_2: +49.8 ps) | project model-to-flat check, `runs/model_to_flat_b7ebfc9.rst` |
-| Top routing, GDS, sign-off | clean | top_eco_7: routed to GDS with no router violation, but LVS and the routing check find three skew-buffer nets open (**miss**), before and after the fix stage; one M3 corner-spacing marker before it, cleared by it; ir passed; drc not run on it. top_eco_4: routing, LVS and electrical pass, no DRC marker in the rules that stock blocks pass (270 sampled windows); whole sign-off run SIGNOFF FAIL with 24 passed | signoff `--only routing,lvs,ir` and `--only routing,lvs` on top_eco_7; whole signoff run of `csi_top` (commit 9ca02b0), top_eco_4 |
+| Top setup at SS | no violation | +2.8 ps at sign-off on top_eco_8 (TT +122.9 ps, FF +177.9 ps; shift mode +6.9 ns); flat across the hierarchy -3.3 ps on 2 clock-gate enables (**miss** of the project check) | whole signoff run of `csi_top` on top_eco_8; project flat timing (build/timing_eco8) |
+| Top hold | no violation | met at every corner and mode at sign-off (+7.7 ps at FF, +15.3 ps at TT, +26.7 ps at SS); flat +26.7 ps at SS and +7.0 ps at FF | whole signoff run of `csi_top` on top_eco_8; project flat timing |
+| Top clock insertion and skew | 595 ps, 100 ps | sign-off on top_eco_8: clk's registers at 445.2 ps mean at SS, skew 55.6 ps, port skew 36.7 ps against 50 ps, clock-pin slew 54.4 ps at most at TT against 60 ps (all pass); flat across the hierarchy: 533.0 ps latency at most, skew 110.1 ps at SS (**miss**, the AXI registers early; 81.0 ps without them) and 84.1 ps at FF | whole signoff run of `csi_top` on top_eco_8; project clock check (build/timing_eco8) |
+| Top outline | near 4:1 | die 744.444 x 177.930 um, core 740.124 x 173.61 um (4.18:1), 65.8% used after routing (top_eco_8: 26,844 cells, 4,027.6 um2) | final stage report and sign-off of top_eco_8 |
+| Top global route overflow | none | 0 after the route stage and after hold repair | top_route_16, top_repair_4 |
+| Channels between tiles | at most 10 um | 5.98 to 6.03 um | project targets check on top_eco_8 |
+| SLVT share | at most 32% of cells | tile 20.4%, top 16.2% | project targets check on the routed tile and top_eco_8 |
+| Static IR drop, top and split | 1.5%, 2% in all | top 1.21% on VDD and 1.24% on VSS (8.7 mV), tile 0.28%, sum 1.52% | whole signoff run of `csi_top` on top_eco_8, project targets check |
+| Timing models within 10 ps of flat | 10 ps | on top_eco_8: worst +57.7 ps at SS (setup at `u_tile_2/cmd_data[19]`) and +36.9 ps at FF, 16,118 checks over 10 ps in the four sessions of 6,942 (**miss**, the views leave out the derates and the pin transitions) | project model-to-flat check (build/timing_eco8), `runs/model_to_flat_b7ebfc9.rst` |
+| Top routing, GDS, sign-off | clean | top_eco_8: routed to GDS with no router violation; routing, LVS, DRC, IR and electrical pass; whole sign-off run SIGNOFF OPEN with 28 passed, open only on levels (the tile's OPEN) | whole signoff run of `csi_top`, flow of commits 79ba192 and 6ec9d25, `runs/top_eco_bound_79ba192.rst` |
 
 The open items stand in `signoff/pending` with their figures, and the design
 review's status column gives the state of each finding.
@@ -164,7 +148,7 @@ Other targets:
 |---|---|
 | `make tile-synth`, `tile-floorplan`, `tile-scan`, `tile-place`, `tile-cts`, `tile-groute`, `tile-route`, `tile-eco`, `tile-final` | the tile's stages, each rerun only when the content of its inputs changes |
 | `make tile-gds`, `tile-views`, `tile` | the tile's GDS, its abstract, Liberty at SS, TT and FF (one session a corner) and resolved SDC |
-| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-groute`, `top-repair`, `top-route`, `top-eco`, `top-fix`, `top-final`, `top-gds` | the top's stages on the tile's views; `top-repair` repairs hold on a snapshot of the global routes' parasitics before detailed routing, which starts within 60 ps of setup when the ECO stage follows; `top-eco` gives the bus register its useful skew and repairs on the extracted routed wires, and routes the whole top again from the new guides; `top-fix` routes again around any violation that the ECO's route left; the hand-off starts from the fix stage's database (`TOP_ECO=0` starts it from the routed one) |
+| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-groute`, `top-repair`, `top-route`, `top-eco`, `top-fix`, `top-final`, `top-gds` | the top's stages on the tile's views; `top-repair` repairs hold on a snapshot of the global routes' parasitics before detailed routing, which starts within 60 ps of setup when the ECO stage follows; `top-eco` gives the bus register its useful skew and repairs on the extracted routed wires, and routes the whole top again from the new guides; `top-fix` routes again around any violation that the ECO's route left and swaps cells on paths under 3 ps of setup slack to SLVT; the hand-off starts from the fix stage's database (`TOP_ECO=0` starts it from the routed one) |
 | `make bench`, `make mutants`, `make early` | sign-off checks by group |
 | `make project-checks-physical`, `make project-checks-timing` | the project's own checks |
 | `make model-test` | model tests and the check that `tests/cases` matches its generator |
