@@ -914,7 +914,12 @@ pin, while a group is more than 15 ps early. The chains ahead of a slice's
 ungated registers stand in the pin channel beside the tile pin, not among the
 registers. Every latency here is the mean of
 a register's early and late arrival at SS, as the port budgets count it. The
-AXI tree is delayed to the core tree in the same way.
+AXI tree is delayed to the core tree in the same way. The placement estimate
+reads the core tree about 50 ps earlier than its routed wires do and the AXI
+tree right, so the ECO stage delays the AXI tree again on the extracted
+wires, by BUFx4 stages at its port, until its registers' mean is within
+15 ps of the core registers' mean at SS (top_eco_8 had them 45 ps early, and
+the skew across the hierarchy read 110.1 ps).
 
 The loader's bus register takes the channel port's inputs at the tiles'
 midpoint, about 500 ps after the port at SS, against a budget of 600 ps that
@@ -923,7 +928,9 @@ own edge is taken early. It is therefore clocked after the mean (useful skew):
 the clock stage aims at 20 ps after it on the placement estimate, and the ECO
 stage adds a buffer stage ahead of its clock gate, or ahead of its ungated
 flops on a leaf, while its inputs' worst setup slack on the extracted wires is
-under 20 ps and its outputs keep more than 55 ps.
+under 20 ps, its outputs keep more than 55 ps and its clock stays within
+42 ps of the registers' mean at both corners, 8 ps inside the 50 ps within
+which sign-off holds the registers on port paths.
 
 On the clock-tree estimate of top_cts_2 the tile pins see the edge 200 to
 223 ps after the root, within the 245 ps of the table, and the top's

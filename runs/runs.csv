@@ -82,3 +82,5 @@ top_eco_8a,csi_top,f00255d,ECO first try with bounded skew (arrivals read before
 top_eco_8,csi_top,f00255d,ECO with incremental route before the skew buffers and skew within 42 ps of the mean (14 passes),,,,-10.7,,7.7,,0,top_eco_bound_79ba192.rst
 top_fix_3a,csi_top,f00255d,fix stage with the swaps in the extracting session (lvs: two router stubs short in the GDS),,,,2.8,0.0,7.7,,0,top_eco_bound_79ba192.rst
 top_fix_3,csi_top,f00255d,fix stage: 15 cells to SLVT on the extracted wires (routed database written before extraction),26844,4027.6,65.8,2.8,0.0,7.7,,0,top_eco_bound_79ba192.rst
+top_eco_9,csi_top,f00255d,ECO as top_eco_8 with one BUFx4 at the AXI clock port (AXI mean 399.6 -> 438.9 ps at SS; 13 passes),,,,-11.6,,8.6,,0,top_eco_bound_79ba192.rst
+top_fix_4,csi_top,f00255d,fix stage with the swap margin in ps: 15 cells to SLVT (sign-off setup +0.3 ps at SS and hold +8.1 ps at FF),26849,4028.0,65.8,0.3,0.0,8.1,,0,top_eco_bound_79ba192.rst

@@ -161,3 +161,47 @@ beside the sign-off run):
   reads the core tree about 50 ps earlier than the routed wires.
 - model to flat: worst +57.7 ps at SS (setup at ``u_tile_2/cmd_data[19]``)
   and +36.9 ps at FF, 16,118 checks over 10 ps.
+
+AXI line-up on the extracted wires (top_eco_9)
+==============================================
+
+The clock check across the hierarchy on top_eco_8 missed only because of
+the AXI registers: 110.1 ps of skew at SS, 81.0 ps without them. The clock
+stage lines the AXI tree up with the core tree on the placement estimate,
+which reads the core tree about 50 ps earlier than its routed wires and the
+AXI tree right, so on the routed wires the AXI registers' mean came 45 ps
+before clk's (399.6 against 445.2 ps at sign-off). The ECO stage now puts
+BUFx4 stages at the axi_aclk port, ahead of the AXI tree's root, until the
+AXI registers' mean is within 15 ps of clk's at the slow corner, before its
+repair, so that the repair sees the crossings between the two clocks.
+
+The fix stage's swap took its margin in seconds where find_timing_paths
+wants the SDC's unit, ps, so it acted only on endpoints under 0 ps (on
+top_eco_8 it stopped at +2.8 ps once none was left under 0). The margin is
+now given in ps.
+
+Runs top_eco_9 (the ECO stage of the working tree after commit 9de0fb2,
+run first in a folder of its own and then taken into the build folder, whose
+fix and final stages make then ran) and top_fix_4:
+
+- ECO: the same three skew stages at the bus register as top_eco_8; one
+  BUFx4 at the AXI port took the AXI registers' mean from 399.6 to
+  430.8 ps at the slow corner on the extracted wires (its new nets
+  unextracted; clk's mean 444.7 ps); 169 hold buffers (165 on top_eco_8);
+  204 new, resized or moved cells; detailed route 13 passes, 0 violations,
+  no net without guides or wires; 54 minutes beside other runs.
+- Fix: no violation to route; setup -11.6 ps before the swap, five passes,
+  15 cells to SLVT, setup +0.3 ps (no SLVT twin left on the worst path),
+  hold +8.6 ps at FF.
+- Probe with one corner (SS) and the sign-off SDC on the hand-off: setup
+  +0.3 ps, hold +19.3 ps at SS; the AXI port registers' late arrivals
+  464.3 to 469.5 ps against 423.0 to 427.5 ps on top_eco_8.
+- Sign-off (``signoff run signoff/csi_top.toml -j 7 --record``, signoff
+  1.6d, ``build/signoff/csi_top``; top_eco_8's run kept in
+  ``build/signoff/csi_top_eco8``): SIGNOFF OPEN with 28 checks passed and
+  only levels open. Setup +0.3 ps at SS, +122.4 ps at TT, +176.7 ps at FF;
+  hold +8.1 ps at FF, +13.9 ps at TT, +19.3 ps at SS. clk's registers at
+  445.0 ps mean at SS, skew 56.3 ps, port skew 37.3 ps, clock-pin slew
+  54.4 ps at TT; the AXI registers' mean 438.9 ps at SS (399.6 ps on
+  top_eco_8). Routing, lvs, drc (3 of 3), ir (1.21% on VDD, 1.24% on VSS)
+  and the rest pass. 26,849 cells, 4,028.0 um2, 65.8% of the core used.

@@ -238,6 +238,32 @@ foreach target $targets {
 }
 puts "eco: $skew_buffers buffers of useful skew at the bus register"
 
+# delay the AXI tree to the core tree, on the extracted wires
+# The clock stage lines the AXI registers up with the core registers on the
+# placement estimate, which reads the core tree about 50 ps earlier than its
+# routed wires do while it reads the AXI tree right. On top_eco_8 the AXI
+# registers came 45 ps before clk's mean at SS (399.6 against 444.7 ps),
+# and the project's clock check across the hierarchy read 110.1 ps of skew
+# against 100 ps, 81.0 ps without them. Both clocks leave the PLL
+# edge-aligned. BUFx4 stages go in ahead of the AXI tree's root, at its
+# port, until its registers' mean is within 15 ps of clk's at the slow
+# corner; the repair below then sees the crossings between the two.
+set axi_port [$block findBTerm axi_aclk]
+set axi_box [[lindex [$axi_port getBPins] 0] getBBox]
+set axi_x [expr {double([$axi_box xCenter]) / [$block getDbUnitsPerMicron]}]
+set axi_y [expr {double([$axi_box yMax]) / [$block getDbUnitsPerMicron]}]
+set axi_before [mean_clock_arrival axi_aclk slow]
+set axi_added 0
+while { [mean_clock_arrival axi_aclk slow] < [dict get $mean slow] - 15.0 && $axi_added < 4 } {
+  insert_buffer -net [[$axi_port getNet] getName] -buffer_cell BUFx4_ASAP7_75t_R \
+    -location [list $axi_x [expr {$axi_y + 2.0 + 2.0 * $axi_added}]] \
+    -buffer_name axi_eco_delay_$axi_added
+  incr axi_added
+  sta::worst_slack_cmd max
+}
+puts [format "eco: %d buffers ahead of the axi_aclk tree, its registers' mean %.1f -> %.1f ps at the slow corner (clk %.1f ps)" \
+  $axi_added $axi_before [mean_clock_arrival axi_aclk slow] [dict get $mean slow]]
+
 # repair hold and the worst setup paths in place
 
 # The AXI reset register, which an earlier version of this stage moved to

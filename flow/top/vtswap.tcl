@@ -13,7 +13,9 @@ proc top_vt_swap {setup_margin hold_floor max_passes} {
   set db [ord::get_db]
   set swapped 0
   for {set pass 1} {$pass <= $max_passes} {incr pass} {
-    set ends [find_timing_paths -path_delay max -slack_max [expr {$setup_margin * 1e-12}] \
+    # -slack_max is in the SDC's unit, ps (given in seconds, as in the first
+    # version of this stage, the margin came out as 0)
+    set ends [find_timing_paths -path_delay max -slack_max $setup_margin \
       -group_path_count 500 -endpoint_path_count 1]
     if { ![llength $ends] } {
       break

@@ -24,7 +24,7 @@ between `u_tile_4` and `u_tile_5`, each tile's SRAM below it, the loader's
 bus register in the middle of the band, and east of the keep-out the
 selector, the quantizer with the 64x28 between two bumps, and the
 accumulator and report beside the 256x64. The router left no violation.
-Drawn by the detailed route stage; the ECO stage after it (top_eco_8,
+Drawn by the detailed route stage; the ECO stage after it (top_eco_9,
 the hand-off) resized and added cells and routed the whole top again.*
 
 The design is **not signed off**. The tile is routed to GDS with its abstract,
@@ -35,26 +35,29 @@ recoded state register wrongly (a `tool:` row; the project's `rtl-ctrl-proof`
 stands in for that block; tried again with signoff 1.6d on 2026-12-27,
 `--only rtl`, with the same result).
 
-The top's layout is top_eco_8 (`runs/top_eco_bound_79ba192.rst`): the
+The top's layout is top_eco_9 (`runs/top_eco_bound_79ba192.rst`): the
 clock stage and routes of top_eco_7 (flow of commit e944cd1,
-`runs/top_clock_cts_e944cd1.rst`), then the ECO and fix stages of commits
-79ba192 and 6ec9d25. The clock stage gives each tile clock pin a buffer of
+`runs/top_clock_cts_e944cd1.rst`), then the ECO and fix stages as now
+committed (first in commits 79ba192 and 6ec9d25). The clock stage gives each tile clock pin a buffer of
 its own, so that every trunk net drives only buffers and takes the wide
 rule. The ECO stage starts its incremental global route before any edit,
 stops if a signal net has no guides, and puts useful skew ahead of the
 loader's bus register only while that register's clock stays within 42 ps
-of the clock's mean at both corners. The fix stage swaps 15 cells on the
+of the clock's mean at both corners, and delays the AXI tree at its port
+until its registers' mean is within 15 ps of clk's on the extracted wires.
+The fix stage swaps 15 cells on the
 paths under 3 ps of setup slack to their SLVT twins on the extracted wires,
 in the database as it was routed. Its whole sign-off run (signoff 1.6d,
 `runs/signoff.csv`) ends SIGNOFF OPEN with 28 checks passed and one open,
-levels, which needs the tile's PASS: slack (setup +2.8 ps at SS, hold
-+7.7 ps at FF), clocks (port skew 36.7 ps against 50 ps, clock-pin slew
+levels, which needs the tile's PASS: slack (setup +0.3 ps at SS, hold
++8.1 ps at FF), clocks (port skew 37.3 ps against 50 ps, clock-pin slew
 54.4 ps at TT against 60 ps), routing, LVS, DRC, IR (1.24%), electrical,
-gate simulation and the rest pass. The top's `signoff/pending` rows for
+gate simulation and the rest pass. Its hand-off before the AXI line-up,
+top_eco_8, passed the same checks (setup +2.8 ps, hold +7.7 ps). The top's `signoff/pending` rows for
 slack, clocks, LVS and routing are removed.
 
-The project's own checks on top_eco_8 (`doc/checks.rst`, section Last
-results): scan shift through the top's six chains and the four-state
+The project's own checks on top_eco_8, before the AXI line-up
+(`doc/checks.rst`, section Last results): scan shift through the top's six chains and the four-state
 simulation pass; the physical targets pass except the tile's utilization
 (61.7% against 58%); flat timing across the hierarchy misses setup by
 3.3 ps at SS on two clock-gate enables (top_eco_4: -33.8 ps on 56
@@ -103,16 +106,16 @@ limits state.
 | Tile clock insertion and skew | 350 ps, 80 ps | 216 to 268 ps mean at SS, spread 52 ps; signoff 249 ps latency, 52 ps skew | tile_route_2, signoff run |
 | Tile routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS pass | signoff run of `csi_tile` |
 | Tile static IR drop | 0.5% | 0.28% (1.9 mV) at 10.8 mW | signoff run of `csi_tile` |
-| Top setup at SS | no violation | +2.8 ps at sign-off on top_eco_8 (TT +122.9 ps, FF +177.9 ps; shift mode +6.9 ns); flat across the hierarchy -3.3 ps on 2 clock-gate enables (**miss** of the project check) | whole signoff run of `csi_top` on top_eco_8; project flat timing (build/timing_eco8) |
-| Top hold | no violation | met at every corner and mode at sign-off (+7.7 ps at FF, +15.3 ps at TT, +26.7 ps at SS); flat +26.7 ps at SS and +7.0 ps at FF | whole signoff run of `csi_top` on top_eco_8; project flat timing |
-| Top clock insertion and skew | 595 ps, 100 ps | sign-off on top_eco_8: clk's registers at 445.2 ps mean at SS, skew 55.6 ps, port skew 36.7 ps against 50 ps, clock-pin slew 54.4 ps at most at TT against 60 ps (all pass); flat across the hierarchy: 533.0 ps latency at most, skew 110.1 ps at SS (**miss**, the AXI registers early; 81.0 ps without them) and 84.1 ps at FF | whole signoff run of `csi_top` on top_eco_8; project clock check (build/timing_eco8) |
-| Top outline | near 4:1 | die 744.444 x 177.930 um, core 740.124 x 173.61 um (4.18:1), 65.8% used after routing (top_eco_8: 26,844 cells, 4,027.6 um2) | final stage report and sign-off of top_eco_8 |
+| Top setup at SS | no violation | +0.3 ps at sign-off on top_eco_9 (TT +122.4 ps, FF +176.7 ps; shift mode +6.9 ns); top_eco_8 +2.8 ps; flat across the hierarchy on top_eco_8 -3.3 ps on 2 clock-gate enables (**miss** of the project check) | whole signoff runs of `csi_top` on top_eco_9 and top_eco_8; project flat timing on top_eco_8 (build/timing_eco8) |
+| Top hold | no violation | met at every corner and mode at sign-off (+8.1 ps at FF, +13.9 ps at TT, +19.3 ps at SS on top_eco_9); flat +26.7 ps at SS and +7.0 ps at FF on top_eco_8 | whole signoff run of `csi_top` on top_eco_9; project flat timing on top_eco_8 |
+| Top clock insertion and skew | 595 ps, 100 ps | sign-off on top_eco_9: clk's registers at 445.0 ps mean at SS, skew 56.3 ps, port skew 37.3 ps against 50 ps, clock-pin slew 54.4 ps at most at TT against 60 ps (all pass), the AXI registers' mean at 438.9 ps (399.6 ps on top_eco_8); flat across the hierarchy on top_eco_8: 533.0 ps latency at most, skew 110.1 ps at SS (**miss**, the AXI registers early; 81.0 ps without them) and 84.1 ps at FF | whole signoff run of `csi_top` on top_eco_9; project clock check on top_eco_8 (build/timing_eco8) |
+| Top outline | near 4:1 | die 744.444 x 177.930 um, core 740.124 x 173.61 um (4.18:1), 65.8% used after routing (top_eco_9: 26,849 cells, 4,028.0 um2) | final stage report and sign-off of top_eco_9 |
 | Top global route overflow | none | 0 after the route stage and after hold repair | top_route_16, top_repair_4 |
 | Channels between tiles | at most 10 um | 5.98 to 6.03 um | project targets check on top_eco_8 |
 | SLVT share | at most 32% of cells | tile 20.4%, top 16.2% | project targets check on the routed tile and top_eco_8 |
-| Static IR drop, top and split | 1.5%, 2% in all | top 1.21% on VDD and 1.24% on VSS (8.7 mV), tile 0.28%, sum 1.52% | whole signoff run of `csi_top` on top_eco_8, project targets check |
+| Static IR drop, top and split | 1.5%, 2% in all | top 1.21% on VDD and 1.24% on VSS (8.7 mV), tile 0.28%, sum 1.52% | whole signoff runs of `csi_top` on top_eco_9 and top_eco_8, project targets check on top_eco_8 |
 | Timing models within 10 ps of flat | 10 ps | on top_eco_8: worst +57.7 ps at SS (setup at `u_tile_2/cmd_data[19]`) and +36.9 ps at FF, 16,118 checks over 10 ps in the four sessions of 6,942 (**miss**, the views leave out the derates and the pin transitions) | project model-to-flat check (build/timing_eco8), `runs/model_to_flat_b7ebfc9.rst` |
-| Top routing, GDS, sign-off | clean | top_eco_8: routed to GDS with no router violation; routing, LVS, DRC, IR and electrical pass; whole sign-off run SIGNOFF OPEN with 28 passed, open only on levels (the tile's OPEN) | whole signoff run of `csi_top`, flow of commits 79ba192 and 6ec9d25, `runs/top_eco_bound_79ba192.rst` |
+| Top routing, GDS, sign-off | clean | top_eco_9: routed to GDS with no router violation; routing, LVS, DRC, IR and electrical pass; whole sign-off run SIGNOFF OPEN with 28 passed, open only on levels (the tile's OPEN); top_eco_8 the same | whole signoff runs of `csi_top`, `runs/top_eco_bound_79ba192.rst` |
 
 The open items stand in `signoff/pending` with their figures, and the design
 review's status column gives the state of each finding.
