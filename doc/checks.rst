@@ -449,15 +449,28 @@ the RTL are unchanged (``scan-tile`` PASS on top_eco_2, four chains of
 on the report of the top's whole sign-off run, FAIL on the tile's
 utilization (61.7% against 58%) only: the top's drop (1.241% against its
 1.5%), the sum (1.518% against 2%), the channels (5.98 to 6.03 um) and the
-SLVT shares (tile 20.4%, top 16.2%) pass. ``make project-checks-timing``
-(scripts of commit b7ebfc9, build/timing_eco8) FAIL on all three verdicts:
+SLVT shares (tile 20.4%, top 16.2%) pass. On top_eco_9, which adds the
+ECO stage's AXI line-up, ``make scan-top targets-check`` gave the same:
+``scan-top`` PASS (all 38,576 scan flops on the six chains),
+``targets-check`` FAIL on the tile's utilization only (top SLVT 16.2%, top
+drop 1.241%, sum 1.518%). There, ``make project-checks-timing`` (scripts of commit
+b7ebfc9, build/timing_eco9) passes the clock verdict, with 81.0 ps of skew
+across the hierarchy at SS and 63.3 ps at FF and latency up to 533.1 ps,
+and fails the other two: flat SS func setup -5.8 ps on four endpoints
+(``rpt_ready`` into the report's data gate, ``u_loader/ld_tile[1]`` into a
+FIFO gate of ``u_tile_0``, ``ch_valid`` into
+``u_loader/cfg_skip_fraction[6]`` and ``ch_data[2]`` into
+``u_loader/ld_data[5]``), hold met (+24.5 ps SS, +7.0 ps FF); the tile
+views differ from flat timing by up to +58.5 ps at SS and +36.6 ps at FF,
+16,148 checks over 10 ps. On top_eco_8, ``make project-checks-timing``
+(build/timing_eco8) failed all three verdicts:
 flat SS func setup -3.3 ps on two clock-gate enables (``rpt_ready`` into
 the report's data gate, and ``u_loader/ld_tile[1]`` into a FIFO gate of
 ``u_tile_0``), hold met (+26.7 ps SS, +7.0 ps FF); clock skew across the
 hierarchy 110.1 ps at SS (84.1 ps at FF) against 100 ps, with the AXI
 registers earliest (422.9 ps) and tile 5's flops latest (533.0 ps), 81.0 ps
 without the AXI registers; the tile views differ from flat timing by up to
-+57.7 ps at SS and +36.9 ps at FF, 16,118 checks over 10 ps. On top_eco_4
++57.7 ps at SS and +36.9 ps at FF, 16,134 checks over 10 ps. On top_eco_4
 the flat verdict read -33.8 ps (56 endpoints) and the clock verdict
 122.9 ps.
 The four-state check runs on the RTL only.

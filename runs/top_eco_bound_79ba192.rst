@@ -160,7 +160,7 @@ beside the sign-off run):
   445.2 ps: the clock stage lines them up on the placement estimate, which
   reads the core tree about 50 ps earlier than the routed wires.
 - model to flat: worst +57.7 ps at SS (setup at ``u_tile_2/cmd_data[19]``)
-  and +36.9 ps at FF, 16,118 checks over 10 ps.
+  and +36.9 ps at FF, 16,134 checks over 10 ps.
 
 AXI line-up on the extracted wires (top_eco_9)
 ==============================================
@@ -205,3 +205,14 @@ fix and final stages make then ran) and top_fix_4:
   54.4 ps at TT; the AXI registers' mean 438.9 ps at SS (399.6 ps on
   top_eco_8). Routing, lvs, drc (3 of 3), ir (1.21% on VDD, 1.24% on VSS)
   and the rest pass. 26,849 cells, 4,028.0 um2, 65.8% of the core used.
+- Project checks (``make project-checks-timing
+  TIMING_BUILD=build/timing_eco9``, scripts of commit b7ebfc9): the clock
+  verdict passes, skew across the hierarchy 81.0 ps at SS and 63.3 ps at
+  FF, latency up to 533.1 ps (top_eco_8: 110.1 ps at SS); the AXI
+  registers now stand at 464.3 to 469.5 ps at SS, after clk's earliest
+  flip-flop (452.2 ps, in u_tile_2). Flat: SS func setup -5.8 ps on four
+  endpoints (rpt_ready into the report's data gate -5.8 ps, ld_tile[1] into
+  a FIFO gate of u_tile_0 -4.0 ps, ch_valid into cfg_skip_fraction[6]
+  -2.7 ps, ch_data[2] into ld_data[5] -0.1 ps), hold met (+24.5 ps SS,
+  +7.0 ps FF). Model to flat: worst +58.5 ps at SS and +36.6 ps at FF,
+  16,148 checks over 10 ps.

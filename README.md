@@ -56,16 +56,17 @@ gate simulation and the rest pass. Its hand-off before the AXI line-up,
 top_eco_8, passed the same checks (setup +2.8 ps, hold +7.7 ps). The top's `signoff/pending` rows for
 slack, clocks, LVS and routing are removed.
 
-The project's own checks on top_eco_8, before the AXI line-up
-(`doc/checks.rst`, section Last results): scan shift through the top's six chains and the four-state
-simulation pass; the physical targets pass except the tile's utilization
-(61.7% against 58%); flat timing across the hierarchy misses setup by
-3.3 ps at SS on two clock-gate enables (top_eco_4: -33.8 ps on 56
-endpoints), hold met; the clock check across the hierarchy reads 110.1 ps
-of skew at SS against 100 ps (81.0 ps without the AXI registers, which the
-clock stage lines up on the placement estimate and which come 45 ps before
-clk's mean on the routed wires); the tile views differ from flat timing by
-up to 57.7 ps (16,118 checks over 10 ps).
+The project's own checks on top_eco_9 (`doc/checks.rst`, section Last
+results): the clock check across the hierarchy passes (skew 81.0 ps at SS
+and 63.3 ps at FF against 100 ps, latency up to 533.1 ps against 595 ps;
+110.1 ps on top_eco_8, whose AXI registers came 45 ps early); flat timing
+across the hierarchy misses setup by 5.8 ps at SS on four endpoints, port
+and clock-gate paths whose budgets count from the flat registers' mean
+(-3.3 ps on top_eco_8, -33.8 ps on top_eco_4), hold met; the tile views
+differ from flat timing by up to 58.5 ps (16,148 checks over 10 ps).Scan shift through the top's six chains
+passes; the physical targets pass except the tile's utilization (61.7%
+against 58%), with the top's SLVT share at 16.2%. The four-state
+simulation, which reads the RTL, passed on top_eco_8.
 
 The RTL is frozen. From here on an RTL change needs a reason from a report, a
 review or a failing test, and the commit names it. Since the freeze only the
@@ -106,15 +107,15 @@ limits state.
 | Tile clock insertion and skew | 350 ps, 80 ps | 216 to 268 ps mean at SS, spread 52 ps; signoff 249 ps latency, 52 ps skew | tile_route_2, signoff run |
 | Tile routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS pass | signoff run of `csi_tile` |
 | Tile static IR drop | 0.5% | 0.28% (1.9 mV) at 10.8 mW | signoff run of `csi_tile` |
-| Top setup at SS | no violation | +0.3 ps at sign-off on top_eco_9 (TT +122.4 ps, FF +176.7 ps; shift mode +6.9 ns); top_eco_8 +2.8 ps; flat across the hierarchy on top_eco_8 -3.3 ps on 2 clock-gate enables (**miss** of the project check) | whole signoff runs of `csi_top` on top_eco_9 and top_eco_8; project flat timing on top_eco_8 (build/timing_eco8) |
-| Top hold | no violation | met at every corner and mode at sign-off (+8.1 ps at FF, +13.9 ps at TT, +19.3 ps at SS on top_eco_9); flat +26.7 ps at SS and +7.0 ps at FF on top_eco_8 | whole signoff run of `csi_top` on top_eco_9; project flat timing on top_eco_8 |
-| Top clock insertion and skew | 595 ps, 100 ps | sign-off on top_eco_9: clk's registers at 445.0 ps mean at SS, skew 56.3 ps, port skew 37.3 ps against 50 ps, clock-pin slew 54.4 ps at most at TT against 60 ps (all pass), the AXI registers' mean at 438.9 ps (399.6 ps on top_eco_8); flat across the hierarchy on top_eco_8: 533.0 ps latency at most, skew 110.1 ps at SS (**miss**, the AXI registers early; 81.0 ps without them) and 84.1 ps at FF | whole signoff run of `csi_top` on top_eco_9; project clock check on top_eco_8 (build/timing_eco8) |
+| Top setup at SS | no violation | +0.3 ps at sign-off on top_eco_9 (TT +122.4 ps, FF +176.7 ps; shift mode +6.9 ns); top_eco_8 +2.8 ps; flat across the hierarchy -5.8 ps on 4 port and clock-gate paths (**miss** of the project check; top_eco_8 -3.3 ps) | whole signoff runs of `csi_top` on top_eco_9 and top_eco_8; project flat timing (build/timing_eco9) |
+| Top hold | no violation | met at every corner and mode at sign-off (+8.1 ps at FF, +13.9 ps at TT, +19.3 ps at SS on top_eco_9); flat +24.5 ps at SS and +7.0 ps at FF | whole signoff run of `csi_top` on top_eco_9; project flat timing (build/timing_eco9) |
+| Top clock insertion and skew | 595 ps, 100 ps | sign-off on top_eco_9: clk's registers at 445.0 ps mean at SS, skew 56.3 ps, port skew 37.3 ps against 50 ps, clock-pin slew 54.4 ps at most at TT against 60 ps, the AXI registers' mean at 438.9 ps; flat across the hierarchy: 38,576 flip-flops, latency up to 533.1 ps, skew 81.0 ps at SS and 63.3 ps at FF (all pass; top_eco_8: 110.1 ps at SS) | whole signoff run of `csi_top` and project clock check (build/timing_eco9) on top_eco_9 |
 | Top outline | near 4:1 | die 744.444 x 177.930 um, core 740.124 x 173.61 um (4.18:1), 65.8% used after routing (top_eco_9: 26,849 cells, 4,028.0 um2) | final stage report and sign-off of top_eco_9 |
 | Top global route overflow | none | 0 after the route stage and after hold repair | top_route_16, top_repair_4 |
-| Channels between tiles | at most 10 um | 5.98 to 6.03 um | project targets check on top_eco_8 |
-| SLVT share | at most 32% of cells | tile 20.4%, top 16.2% | project targets check on the routed tile and top_eco_8 |
-| Static IR drop, top and split | 1.5%, 2% in all | top 1.21% on VDD and 1.24% on VSS (8.7 mV), tile 0.28%, sum 1.52% | whole signoff runs of `csi_top` on top_eco_9 and top_eco_8, project targets check on top_eco_8 |
-| Timing models within 10 ps of flat | 10 ps | on top_eco_8: worst +57.7 ps at SS (setup at `u_tile_2/cmd_data[19]`) and +36.9 ps at FF, 16,118 checks over 10 ps in the four sessions of 6,942 (**miss**, the views leave out the derates and the pin transitions) | project model-to-flat check (build/timing_eco8), `runs/model_to_flat_b7ebfc9.rst` |
+| Channels between tiles | at most 10 um | 5.98 to 6.03 um | project targets check on top_eco_9 |
+| SLVT share | at most 32% of cells | tile 20.4%, top 16.2% | project targets check on the routed tile and top_eco_9 |
+| Static IR drop, top and split | 1.5%, 2% in all | top 1.21% on VDD and 1.24% on VSS (8.7 mV), tile 0.28%, sum 1.52% | whole signoff runs of `csi_top` on top_eco_9 and top_eco_8, project targets check on top_eco_9 |
+| Timing models within 10 ps of flat | 10 ps | on top_eco_9: worst +58.5 ps at SS (setup at `u_tile_2/cmd_data[19]`) and +36.6 ps at FF, 16,148 checks over 10 ps in the four sessions of 6,942 (**miss**, the views leave out the derates and the pin transitions) | project model-to-flat check (build/timing_eco9), `runs/model_to_flat_b7ebfc9.rst` |
 | Top routing, GDS, sign-off | clean | top_eco_9: routed to GDS with no router violation; routing, LVS, DRC, IR and electrical pass; whole sign-off run SIGNOFF OPEN with 28 passed, open only on levels (the tile's OPEN); top_eco_8 the same | whole signoff runs of `csi_top`, `runs/top_eco_bound_79ba192.rst` |
 
 The open items stand in `signoff/pending` with their figures, and the design
