@@ -127,7 +127,9 @@ Sign-off and the project's checks (top_eco_8)
 =============================================
 
 ``signoff run signoff/csi_top.toml -j 8 --record`` (signoff 1.6d, after
-commit 6ec9d25, ``build/signoff/csi_top``, figures in ``runs/signoff.csv``)
+commit 6ec9d25, folder moved to ``build/signoff/csi_top_eco8`` afterwards;
+its figures went into ``runs/signoff.csv`` and top_eco_9's run replaced
+them)
 ended SIGNOFF OPEN with 28 checks passed and one open, levels, which needs
 the tile's PASS. Among them:
 
