@@ -908,9 +908,14 @@ registers' median: the builder had put some on an SRAM, and legalisation
 took them to its far side.
 
 Each clock gate's registers, each slice's ungated registers and each tile's
-flip-flops (its pin plus the mean insertion of the tile view) are then lined
-up with the latest of them by buffers ahead of the gate, the tap or the tile
-pin, while a group is more than 15 ps early. The chains ahead of a slice's
+flip-flops are then lined up with the latest of them by buffers ahead of the
+gate, the tap or the tile pin, while a group is more than 15 ps early. A
+tile's flip-flops stand at its pin's arrival plus their mean arrival after
+the pin, which the tile's views stage tables against the transition at the
+pin (238.5 ps at 50 ps and 244.3 ps at 80 ps at SS). The midpoint of the
+view's earliest and latest register at an ideal edge, which the clock stage
+took before, lay 20 to 26 ps short of that, so the tiles' flip-flops came
+about 18 ps after the top's registers in flat timing (top_eco_9). The chains ahead of a slice's
 ungated registers stand in the pin channel beside the tile pin, not among the
 registers. Every latency here is the mean of
 a register's early and late arrival at SS, as the port budgets count it. The

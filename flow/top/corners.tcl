@@ -5,7 +5,8 @@ suppress_message STA 1212
 
 # read every library at both corners
 # The memories have a typical view only, which serves both corners under the
-# constraints' 10% derate. The tile brings its own view of each corner.
+# constraints' 10% derate. The tile brings its own view of each corner, and
+# an early twin of it for hold.
 define_corners slow fast
 set cell_dates {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
 foreach corner {slow fast} process {SS FF} {
@@ -23,6 +24,12 @@ foreach corner {slow fast} process {SS FF} {
     error "no tile view $tile_view"
   }
   read_liberty -corner $corner $tile_view
+  # Read the early twin for hold, since the view's clock-to-output arcs are late.
+  set tile_early [file rootname $tile_view]_early.lib
+  if { ![file exists $tile_early] } {
+    error "no early tile view $tile_early"
+  }
+  read_liberty -corner $corner -min $tile_early
 }
 
 # set wire parasitics

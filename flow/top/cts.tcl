@@ -261,15 +261,38 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] constraints.tcl]
 set_propagated_clock [all_clocks]
 
-# The tile view gives the tile's own insertion from its pin, whose mean over
-# the early and late rising edge is the tile flops' offset from the pin.
-set file [open $::env(TOP_TILE_VIEWS)/csi_tile_slow.lib]
-set view [read $file]
+# read the tile registers' mean arrival after the tile's clock pin
+# The views stage tables it at SS against the transition at the pin. The
+# view's own clock tree arcs give only the earliest and the latest register
+# at an ideal edge, whose midpoint lay 20 to 26 ps before the mean at the
+# 50 to 80 ps that the trunk brings to the pins.
+set tile_insertion {}
+set file [open $::env(TOP_TILE_VIEWS)/csi_tile_slow_clock.txt]
+foreach line [split [read $file] \n] {
+  if { [regexp {^\s*([0-9.]+)\s+([-0-9.]+)\s*$} $line -> slew mean] } {
+    lappend tile_insertion $slew $mean
+  } elseif { [string trim $line] ne "" && ![string match "#*" [string trim $line]] } {
+    error "unread line in the tile's clock table: $line"
+  }
+}
 close $file
-set clock_pin [string range $view [string first {pin("clk")} $view] end]
-regexp {min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"} $clock_pin -> tile_early
-regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"} $clock_pin -> tile_late
-set tile_insertion [expr {($tile_early + $tile_late) / 2.0}]
+if { [llength $tile_insertion] < 4 } {
+  error "the tile's clock table has fewer than two rows"
+}
+
+# Return the tile registers' mean arrival after a tile clock pin, at the
+# pin's slow-corner transition, interpolated in the table.
+proc tile_offset {pin_name} {
+  global tile_insertion
+  set slew [expr {[get_property [get_pins $pin_name] slew_max] * 1.0}]
+  foreach {slew_0 mean_0} [lrange $tile_insertion 0 end-2] {slew_1 mean_1} [lrange $tile_insertion 2 end] {
+    if { $slew_1 eq "" } { break }
+    if { $slew <= $slew_1 || $slew_1 == [lindex $tile_insertion end-1] } {
+      set fraction [expr {($slew - $slew_0) / ($slew_1 - $slew_0)}]
+      return [expr {$mean_0 + $fraction * ($mean_1 - $mean_0)}]
+    }
+  }
+}
 
 # Return the flops below a net, through buffers and, unless told to stop
 # there, through clock gates.
@@ -383,10 +406,9 @@ for {set index 0} {$index < 8} {incr index} {
   lappend groups [list tile u_tile_$index/clk {}]
 }
 proc group_mean {group} {
-  global tile_insertion
   lassign $group kind pin pins
   if { $kind eq "tile" } {
-    return [expr {[arrival $pin] + $tile_insertion}]
+    return [expr {[arrival $pin] + [tile_offset $pin]}]
   }
   mean_arrival $pins
 }
@@ -394,8 +416,8 @@ set aim 0.0
 foreach group $groups {
   set aim [expr {max($aim, [group_mean $group])}]
 }
-puts [format "cts: tile insertion %.1f to %.1f ps, %d groups, the latest at %.1f ps" \
-  $tile_early $tile_late [llength $groups] $aim]
+puts [format "cts: tile registers %.1f ps after u_tile_0/clk, %d groups, the latest at %.1f ps" \
+  [tile_offset u_tile_0/clk] [llength $groups] $aim]
 # Remove the builder's clock buffers that drive nothing once sibling gates
 # have left their leaves.
 proc prune_clock_leaves {} {
@@ -441,10 +463,15 @@ foreach group $groups {
     estimate_parasitics -placement
     incr joins
   }
+  # A buffer ahead of a tile's pin buffer drives that BUFx16f's input and
+  # adds about 45 ps, so a tile takes one only while it is more than half of
+  # that early. With the 15 ps bound, tiles 4 to 7 went from 19 ps early to
+  # 26 ps late (top_views_1a).
+  set bound [expr {$kind eq "tile" ? 22.5 : 15.0}]
   set before [group_mean $group]
   set late $before
   set added 0
-  while { $late < $aim - 15.0 && $added < 12 } {
+  while { $late < $aim - $bound && $added < 12 } {
     set insts [lmap one $pin {$block findInst [string range $one 0 [expr {[string last / $one] - 1}]]}]
     set inst [lindex $insts 0]
     if { $kind eq "tile" } {

@@ -4,7 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 TOP_BUILD := build/csi_top
 TOP_ROOT := $(abspath .)
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
-TOP_THREADS := 4
+TOP_THREADS := 8
 TOP_SDC := constraints/csi_top_func.sdc
 TOP_VERILOG := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/csi_top.json"))["files"]))')
 
@@ -19,7 +19,8 @@ TOP_TILE_LEF := $(or $(TOP_TILE_ABSTRACT),$(TOP_BUILD)/tile/csi_tile.lef)
 # one. The clock tree and every later stage need both corners' views.
 TOP_TILE_VIEWS := build/csi_tile/views
 TOP_TILE_LIB := $(wildcard $(TOP_TILE_VIEWS)/csi_tile_slow.lib)
-TOP_TILE_CORNERS := $(TOP_TILE_VIEWS)/csi_tile_slow.lib $(TOP_TILE_VIEWS)/csi_tile_fast.lib
+TOP_TILE_CORNERS := $(foreach corner,slow fast,$(TOP_TILE_VIEWS)/csi_tile_$(corner).lib \
+	$(TOP_TILE_VIEWS)/csi_tile_$(corner)_early.lib) $(TOP_TILE_VIEWS)/csi_tile_slow_clock.txt
 TOP_TILE_GDS := build/csi_tile/final/csi_tile.gds
 
 # The abstract enters the floorplan's checksum but is no prerequisite, so
