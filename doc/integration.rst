@@ -116,8 +116,10 @@ clk transition (ps) Mean register arrival (ps)
 80                  244.3
 =================== ==========================
 
-The top's clock tree reads the SS table at each tile pin's transition and
-lines its own registers, its clock gates and the AXI tree up to that mean.
+The top's clock stage reads the SS table at each tile pin's transition. Each
+tile's registers then count as one group at the pin's arrival plus that mean,
+beside the top's clock gates and register taps, and every group is lined up
+with the latest one.
 Do the same if you rebuild or extend the tree. The view's
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs give only the
 earliest and the latest register at an ideal edge. Their midpoint lies about

@@ -82,6 +82,7 @@ netlist came out byte for byte the same, so its layout stands.
 | `doc/interface.rst` | ports, registers, word formats, concurrent requests and resets |
 | `doc/design_review.rst` | review findings, their fixes and the runs that cover them |
 | `doc/verification.rst` | testbench runs, coverage with its exclusions, and mutant results |
+| `doc/integration.rst` | hand-off files, tile views, clocks, port budgets, floorplan, supplies and scan for the chip's integrator |
 | `doc/checks.rst`, `doc/timing_checks.rst` | the project's own checks beside sign-off, and what each was seen to fail on |
 | `runs/` | run table (`runs/runs.csv`) and a record of each run that decided something |
 
