@@ -196,6 +196,36 @@ foreach target $targets {
     dict set late $corner [eco_bus_arrival $below $corner]
   }
   set late_before [dict get $late slow]
+  # Take back the clock stage's skew stages while the flops lie past the
+  # bound. The clock stage aims on the placement estimate, and two of its
+  # stages put six cfg_skip_fraction flops 50.4 ps after the mean on the
+  # extracted wires (top_eco_10a).
+  set removed 0
+  while { [dict get $late slow] > [dict get $mean slow] + $skew_bound
+          || [dict get $late fast] > [dict get $mean fast] + $skew_bound } {
+    set clock_net [[[$block findInst [string range [lindex $load_pins 0] 0 end-4]] findITerm CLK] getNet]
+    set driver [[$clock_net getFirstOutput] getInst]
+    if { ![string match bus_*skew_* [$driver getName]] } {
+      break
+    }
+    set input_net [[$driver findITerm A] getNet]
+    foreach iterm [$clock_net getITerms] {
+      if { [$iterm getInst] ne $driver } {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $clock_net
+    incr removed
+    foreach corner {slow fast} {
+      dict set late $corner [eco_bus_arrival $below $corner]
+    }
+  }
+  if { $removed } {
+    puts [format "eco: bus register %s, %d skew stages taken back, clock %+.1f -> %+.1f ps from the mean at the slow corner" \
+      [lindex $load_pins 0] $removed [expr {$late_before - [dict get $mean slow]}] [expr {[dict get $late slow] - [dict get $mean slow]}]]
+  }
   while { [eco_bus_slack $below D] < 20.0 && [eco_bus_slack $below QN] > 55.0 && $added < 4 } {
     set room 1
     foreach corner {slow fast} {

@@ -38,6 +38,10 @@ foreach flavour {R L SL} {
 }
 write_verilog -remove_cells $physical_cells $final/csi_top.v
 
+# save a small picture of the hand-off layout
+save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $final/csi_top_final.png
+
 # extract the wires
 # ASAP7 has one set of extraction rules, so the three corners' files hold
 # the same parasitics under the names that the hand-off expects.

@@ -204,11 +204,11 @@ top-route: $(TOP_BUILD)/8_route.odb
 top-final: $(TOP_BUILD)/final/csi_top.def
 top-gds: $(TOP_BUILD)/final/csi_top.gds
 
-# Routed picture for the documents
-# Drawn by flow/top/route.tcl and shrunk by scripts/shrink_png.py.
+# Hand-off picture for the documents
+# Drawn by flow/top/final.tcl and shrunk by scripts/shrink_png.py.
 .PHONY: top-picture
-top-picture: $(TOP_BUILD)/8_route.odb
-	python3 scripts/shrink_png.py $(TOP_BUILD)/top_route.png doc/images/csi_top_route.png 2
+top-picture: $(TOP_BUILD)/final/csi_top.def
+	python3 scripts/shrink_png.py $(TOP_BUILD)/final/csi_top_final.png doc/images/csi_top_final.png 2
 
 # Timing ECO on the routed top
 # It extracts the routed wires itself, and the hand-off stage starts from

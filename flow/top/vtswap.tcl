@@ -26,6 +26,18 @@ proc top_vt_swap {setup_margin hold_floor max_passes} {
     set seen [dict create]
     set drivers {}
     foreach end $ends {
+      # The capturing flop has no driver pin on its path, so it is taken from
+      # the endpoint, with its output for the hold check (on top_views_1 it
+      # was the last RVT cell of the worst path, and the stage swapped none).
+      set end_pin [$end pin]
+      if { ![$end_pin is_top_level_port] } {
+        set name [[sta::sta_to_db_inst [$end_pin instance]] getName]
+        set outputs [get_pins -quiet -of_objects [$end_pin instance] -filter "direction == output"]
+        if { [llength $outputs] == 1 && ![dict exists $seen $name] } {
+          dict set seen $name 1
+          lappend drivers [list $name [lindex $outputs 0]]
+        }
+      }
       foreach pin [[$end path] pins] {
         if { [$pin is_top_level_port] || ![$pin is_driver] } {
           continue
