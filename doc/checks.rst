@@ -439,6 +439,17 @@ Each check was run once on a bad input and failed as shown.
 Last results
 ============
 
+On the routed top top_views_1 (RTL f00255d, flow of commits 9b31127 to
+6bfeaa3, tile views of commit 9b31127), ``make project-checks-timing``
+(scripts of commit b7ebfc9, build/timing_views1) fails all three verdicts.
+The tile views differ from flat timing by up to +11.5 ps at SS and +8.3 ps
+at FF, with 24 checks over 10 ps, all at SS (scan pins of ``u_tile_0`` and
+``u_tile_7`` and ``u_tile_3/sts_slot_free``). Flat setup is met at every
+corner and mode (+6.1 ps at SS), and flat hold misses by 4.6 ps and 0.3 ps
+at SS on ``scan_in[4]`` and ``scan_in[5]`` into ``u_axil/s_axi_rdata[24]``
+and ``[21]`` (+1.8 ps at FF). The skew across the hierarchy is 108.0 ps at
+SS and 58.9 ps at FF against 100 ps, with latency up to 536.3 ps. PHYSICAL
+
 On the routed top top_eco_8 (RTL f00255d, flow of commits 79ba192 and
 6ec9d25), ``make scan-top four-state`` gave: ``scan-top`` PASS (four chains
 of 8,512 and two of 2,264 flops, all 38,576 scan flops on a chain),

@@ -935,7 +935,10 @@ stage adds a buffer stage ahead of its clock gate, or ahead of its ungated
 flops on a leaf, while its inputs' worst setup slack on the extracted wires is
 under 20 ps, its outputs keep more than 55 ps and its clock stays within
 42 ps of the registers' mean at both corners, 8 ps inside the 50 ps within
-which sign-off holds the registers on port paths.
+which sign-off holds the registers on port paths. Where the clock stage's
+stages already put a group past that bound on the extracted wires, the ECO
+stage takes them back one at a time (top_eco_10: six ``cfg_skip_fraction``
+flops from 50.4 to 26.3 ps after the mean).
 
 On the clock-tree estimate of top_cts_2 the tile pins see the edge 200 to
 223 ps after the root, within the 245 ps of the table, and the top's

@@ -84,3 +84,13 @@ top_fix_3a,csi_top,f00255d,fix stage with the swaps in the extracting session (l
 top_fix_3,csi_top,f00255d,fix stage: 15 cells to SLVT on the extracted wires (routed database written before extraction),26844,4027.6,65.8,2.8,0.0,7.7,,0,top_eco_bound_79ba192.rst
 top_eco_9,csi_top,f00255d,ECO as top_eco_8 with one BUFx4 at the AXI clock port (AXI mean 399.6 -> 438.9 ps at SS; 13 passes),,,,-11.6,,8.6,,0,top_eco_bound_79ba192.rst
 top_fix_4,csi_top,f00255d,fix stage with the swap margin in ps: 15 cells to SLVT (sign-off setup +0.3 ps at SS and hold +8.1 ps at FF),26849,4028.0,65.8,0.3,0.0,8.1,,0,top_eco_bound_79ba192.rst
+top_place_13,csi_top,f00255d,place (tile views of commit 9b31127),23595,3471.7,,-14.9,-45.5,,,,top_views_9b31127.rst
+top_views_1a,csi_top,f00255d,clock tree with the tiles lined up to the registers' mean (tiles 4 to 7 ended 19 to 26 ps late; stopped in its route stage),,,,-164.1,-4824.9,5.8,,,top_views_9b31127.rst
+top_cts_7,csi_top,f00255d,clock tree (placement estimate; a tile takes a buffer only while 22.5 ps early),,,,-164.1,-4824.9,5.8,,,top_views_9b31127.rst
+top_route_18,csi_top,f00255d,route stage (global routes),,,,-37.1,-435.9,-16.4,0,,top_views_9b31127.rst
+top_repair_5,csi_top,f00255d,hold repair (global routes),,,,-64.1,-1339.9,-12.1,0,,top_views_9b31127.rst
+top_route_19,csi_top,f00255d,detailed route,,,,,,,,0,top_views_9b31127.rst
+top_eco_10a,csi_top,f00255d,ECO first try (a port register group 50.4 ps after the mean; stopped in its route),,,,,,,,,top_views_9b31127.rst
+top_eco_10,csi_top,f00255d,ECO with one skew stage taken back and one AXI port buffer (0 violations),,,,-5.9,-5.9,1.8,,0,top_views_9b31127.rst
+top_fix_5a,csi_top,f00255d,fix stage (swap read driver pins only; 0 cells swapped),,,,-5.9,-5.9,1.8,,0,top_views_9b31127.rst
+top_fix_5,csi_top,f00255d,fix stage with the capturing flops in the swap: 1 flop to SLVT (sign-off setup +6.1 ps at SS and hold +1.8 ps at FF; electrical: 16 pins over the slew limit),27116,4047.7,65.8,6.1,0.0,1.8,,0,top_views_9b31127.rst

@@ -16,16 +16,15 @@ port and the AXI4-Lite registers.
 chain and scan pins on the west and east edges, SRAM port and clock on the south edge,
 routed on M2 to M5 with no violation. Drawn by `make tile-picture`.*
 
-<img src="doc/images/csi_top_route.png" width="800" alt="csi_top after detailed routing">
+<img src="doc/images/csi_top_final.png" width="800" alt="csi_top as handed off">
 
-*`csi_top` after detailed routing (run top_route_17, flow of commit e944cd1):
-744.4 x 177.9 um, the eight tiles along the north edge with the keep-out
-between `u_tile_4` and `u_tile_5`, each tile's SRAM below it, the loader's
-bus register in the middle of the band, and east of the keep-out the
-selector, the quantizer with the 64x28 between two bumps, and the
-accumulator and report beside the 256x64. The router left no violation.
-Drawn by the detailed route stage; the ECO stage after it (top_eco_9,
-the hand-off) resized and added cells and routed the whole top again.*
+*`csi_top` as handed off (run top_views_1, after its ECO and fix stages;
+flow of commit 6bfeaa3): 744.4 x 177.9 um, the eight tiles along the north
+edge with the keep-out between `u_tile_4` and `u_tile_5`, each tile's SRAM
+below it, the loader's bus register in the middle of the band, and east of
+the keep-out the selector, the quantizer with the 64x28 between two bumps,
+and the accumulator and report beside the 256x64. Drawn by the hand-off
+stage and shrunk by `make top-picture`.*
 
 The design is **not signed off**. The tile is routed to GDS with its abstract,
 three Liberty views, netlist, SPEF and SDC; its last whole sign-off run ends
@@ -35,38 +34,39 @@ recoded state register wrongly (a `tool:` row; the project's `rtl-ctrl-proof`
 stands in for that block; tried again with signoff 1.6d on 2026-12-27,
 `--only rtl`, with the same result).
 
-The top's layout is top_eco_9 (`runs/top_eco_bound_79ba192.rst`): the
-clock stage and routes of top_eco_7 (flow of commit e944cd1,
-`runs/top_clock_cts_e944cd1.rst`), then the ECO and fix stages as now
-committed (first in commits 79ba192 and 6ec9d25). The clock stage gives each tile clock pin a buffer of
-its own, so that every trunk net drives only buffers and takes the wide
-rule. The ECO stage starts its incremental global route before any edit,
-stops if a signal net has no guides, and puts useful skew ahead of the
-loader's bus register only while that register's clock stays within 42 ps
-of the clock's mean at both corners, and delays the AXI tree at its port
-until its registers' mean is within 15 ps of clk's on the extracted wires.
-The fix stage swaps 15 cells on the
-paths under 3 ps of setup slack to their SLVT twins on the extracted wires,
-in the database as it was routed. Its whole sign-off run (signoff 1.6d,
-`runs/signoff.csv`) ends SIGNOFF OPEN with 28 checks passed and one open,
-levels, which needs the tile's PASS: slack (setup +0.3 ps at SS, hold
-+8.1 ps at FF), clocks (port skew 37.3 ps against 50 ps, clock-pin slew
-54.4 ps at TT against 60 ps), routing, LVS, DRC, IR (1.24%), electrical,
-gate simulation and the rest pass. Its hand-off before the AXI line-up,
-top_eco_8, passed the same checks (setup +2.8 ps, hold +7.7 ps). The top's `signoff/pending` rows for
-slack, clocks, LVS and routing are removed.
+The top's layout is top_views_1 (`runs/top_views_9b31127.rst`), run from
+its placement with the flow of commits 9b31127 to 6bfeaa3 on the tile views
+that the views stage now writes: setup and hold checks as tables against
+the clock and data transitions with the tile's derates, clock-to-output
+tables against the clock transition and the load, an early twin of each view
+for hold, and a table of the tile registers' mean clock arrival against the
+transition at the tile's pin. The clock stage lines the tiles up to that
+mean, where it had taken the midpoint of the view's earliest and latest
+register, 20 to 26 ps short. The ECO stage also takes back the clock
+stage's skew stages at a port register group that lies more than 42 ps
+after the clock's mean, and the fix stage's SLVT swap now reaches the
+capturing flop of each path. Its whole sign-off run (signoff 1.6d,
+`runs/signoff.csv`, build/signoff/csi_top) ends SIGNOFF OPEN with 27 checks
+passed and two open: levels, which needs the tile's PASS, and electrical,
+where one net of the wideband accumulator has 16 pins at up to 333.7 ps of
+slew at SS against 320 ps (**miss**, a new one; top_eco_9 passed it). Slack
+(setup +6.1 ps at SS, hold +1.8 ps at FF), clocks (port skew 31.9 ps
+against 50 ps, clock-pin slew 44.6 ps at TT against 60 ps), routing, LVS,
+DRC, IR (1.47% on VSS) and the rest pass. The former hand-off, top_eco_9,
+ended OPEN on levels alone (setup +0.3 ps, hold +8.1 ps), and its run is
+kept in build/signoff/csi_top_eco9.
 
-The project's own checks on top_eco_9 (`doc/checks.rst`, section Last
-results): the clock check across the hierarchy passes (skew 81.0 ps at SS
-and 63.3 ps at FF against 100 ps, latency up to 533.1 ps against 595 ps;
-110.1 ps on top_eco_8, whose AXI registers came 45 ps early); flat timing
-across the hierarchy misses setup by 5.8 ps at SS on four endpoints, port
-and clock-gate paths whose budgets count from the flat registers' mean
-(-3.3 ps on top_eco_8, -33.8 ps on top_eco_4), hold met; the tile views
-differ from flat timing by up to 58.5 ps (16,148 checks over 10 ps).Scan shift through the top's six chains
-passes; the physical targets pass except the tile's utilization (61.7%
-against 58%), with the top's SLVT share at 16.2%. The four-state
-simulation, which reads the RTL, passed on top_eco_8.
+The project's own timing checks on top_views_1 (`doc/checks.rst`, section
+Last results; build/timing_views1): the tile views now differ from flat
+timing by up to 11.5 ps at SS and 8.3 ps at FF, with 24 checks over 10 ps
+(12 scan and status pins at SS, in both modes), against 58.5 ps and 16,148
+checks on top_eco_9 with the former views. Flat setup is met at every corner
+(+6.1 ps at SS; -5.8 ps on top_eco_9), but flat hold misses by 4.6 ps at SS
+on two scan inputs into the first flops of the top's chains 4 and 5, and the
+skew across the hierarchy is 108.0 ps at SS against 100 ps (81.0 ps on
+top_eco_9): one buffer ahead of a tile's pin adds about 45 ps, so tiles 4
+and 5 stay 19 ps before the line-up's aim and tiles 6 and 7 end 21 ps after
+it. PHYSICAL
 
 The RTL is frozen. From here on an RTL change needs a reason from a report, a
 review or a failing test, and the commit names it. Since the freeze only the
@@ -108,16 +108,16 @@ limits state.
 | Tile clock insertion and skew | 350 ps, 80 ps | 216 to 268 ps mean at SS, spread 52 ps; signoff 249 ps latency, 52 ps skew | tile_route_2, signoff run |
 | Tile routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS pass | signoff run of `csi_tile` |
 | Tile static IR drop | 0.5% | 0.28% (1.9 mV) at 10.8 mW | signoff run of `csi_tile` |
-| Top setup at SS | no violation | +0.3 ps at sign-off on top_eco_9 (TT +122.4 ps, FF +176.7 ps; shift mode +6.9 ns); top_eco_8 +2.8 ps; flat across the hierarchy -5.8 ps on 4 port and clock-gate paths (**miss** of the project check; top_eco_8 -3.3 ps) | whole signoff runs of `csi_top` on top_eco_9 and top_eco_8; project flat timing (build/timing_eco9) |
-| Top hold | no violation | met at every corner and mode at sign-off (+8.1 ps at FF, +13.9 ps at TT, +19.3 ps at SS on top_eco_9); flat +24.5 ps at SS and +7.0 ps at FF | whole signoff run of `csi_top` on top_eco_9; project flat timing (build/timing_eco9) |
-| Top clock insertion and skew | 595 ps, 100 ps | sign-off on top_eco_9: clk's registers at 445.0 ps mean at SS, skew 56.3 ps, port skew 37.3 ps against 50 ps, clock-pin slew 54.4 ps at most at TT against 60 ps, the AXI registers' mean at 438.9 ps; flat across the hierarchy: 38,576 flip-flops, latency up to 533.1 ps, skew 81.0 ps at SS and 63.3 ps at FF (all pass; top_eco_8: 110.1 ps at SS) | whole signoff run of `csi_top` and project clock check (build/timing_eco9) on top_eco_9 |
-| Top outline | near 4:1 | die 744.444 x 177.930 um, core 740.124 x 173.61 um (4.18:1), 65.8% used after routing (top_eco_9: 26,849 cells, 4,028.0 um2) | final stage report and sign-off of top_eco_9 |
+| Top setup at SS | no violation | +6.1 ps at sign-off on top_views_1 (TT +122.7 ps, FF +186.7 ps; shift mode +6.9 ns); top_eco_9 +0.3 ps; flat across the hierarchy +6.1 ps at SS, met at every corner and mode (top_eco_9 -5.8 ps) | whole signoff runs of `csi_top` on top_views_1 and top_eco_9; project flat timing (build/timing_views1) |
+| Top hold | no violation | met at every corner and mode at sign-off (+1.8 ps at FF, +4.6 ps at TT, +4.2 ps at SS on top_views_1); flat -4.6 ps at SS on two scan inputs into the top's chains 4 and 5 (**miss** of the project check), +1.8 ps at FF | whole signoff run of `csi_top` on top_views_1; project flat timing (build/timing_views1) |
+| Top clock insertion and skew | 595 ps, 100 ps | sign-off on top_views_1: clk's registers at 463.4 ps mean at SS, skew 75.1 ps, port skew 31.9 ps against 50 ps, clock-pin slew 44.6 ps at most at TT against 60 ps, the AXI registers' mean at 468.9 ps; flat across the hierarchy: 38,576 flip-flops, latency up to 536.3 ps, skew 108.0 ps at SS (**miss**) and 58.9 ps at FF (top_eco_9: 81.0 ps, passed) | whole signoff run of `csi_top` and project clock check (build/timing_views1) on top_views_1 |
+| Top outline | near 4:1 | die 744.444 x 177.930 um, core 740.124 x 173.61 um (4.18:1), 65.8% used after routing (top_views_1: 27,116 cells, 4,047.7 um2) | sign-off of top_views_1 |
 | Top global route overflow | none | 0 after the route stage and after hold repair | top_route_16, top_repair_4 |
 | Channels between tiles | at most 10 um | 5.98 to 6.03 um | project targets check on top_eco_9 |
 | SLVT share | at most 32% of cells | tile 20.4%, top 16.2% | project targets check on the routed tile and top_eco_9 |
-| Static IR drop, top and split | 1.5%, 2% in all | top 1.21% on VDD and 1.24% on VSS (8.7 mV), tile 0.28%, sum 1.52% | whole signoff runs of `csi_top` on top_eco_9 and top_eco_8, project targets check on top_eco_9 |
-| Timing models within 10 ps of flat | 10 ps | on top_eco_9: worst +58.5 ps at SS (setup at `u_tile_2/cmd_data[19]`) and +36.6 ps at FF, 16,148 checks over 10 ps in the four sessions of 6,942 (**miss**, the views leave out the derates and the pin transitions) | project model-to-flat check (build/timing_eco9), `runs/model_to_flat_b7ebfc9.rst` |
-| Top routing, GDS, sign-off | clean | top_eco_9: routed to GDS with no router violation; routing, LVS, DRC, IR and electrical pass; whole sign-off run SIGNOFF OPEN with 28 passed, open only on levels (the tile's OPEN); top_eco_8 the same | whole signoff runs of `csi_top`, `runs/top_eco_bound_79ba192.rst` |
+| Static IR drop, top and split | 1.5%, 2% in all | top 1.31% on VDD and 1.47% on VSS (10.3 mV), tile 0.28%, sum 1.75% | whole signoff runs of `csi_top` on top_views_1 and `csi_tile` |
+| Timing models within 10 ps of flat | 10 ps | on top_views_1: worst +11.5 ps at SS (setup at `u_tile_7/scan_out[3]`) and +8.3 ps at FF, 24 checks over 10 ps in the four sessions of 6,942 (**miss**; top_eco_9 with the former views: +58.5 ps, 16,148 over) | project model-to-flat check (build/timing_views1), `runs/top_views_9b31127.rst` |
+| Top routing, GDS, sign-off | clean | top_views_1: routed to GDS with no router violation; routing, LVS, DRC, IR pass; electrical fails on 16 pins of one net at up to 333.7 ps of slew at SS against 320 ps (**miss**); whole sign-off run SIGNOFF OPEN with 27 passed, open on levels (the tile's OPEN) and electrical; top_eco_9 OPEN on levels alone | whole signoff runs of `csi_top`, `runs/top_views_9b31127.rst` |
 
 The open items stand in `signoff/pending` with their figures, and the design
 review's status column gives the state of each finding.
