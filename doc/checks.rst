@@ -448,7 +448,12 @@ at FF, with 24 checks over 10 ps, all at SS (scan pins of ``u_tile_0`` and
 corner and mode (+6.1 ps at SS), and flat hold misses by 4.6 ps and 0.3 ps
 at SS on ``scan_in[4]`` and ``scan_in[5]`` into ``u_axil/s_axi_rdata[24]``
 and ``[21]`` (+1.8 ps at FF). The skew across the hierarchy is 108.0 ps at
-SS and 58.9 ps at FF against 100 ps, with latency up to 536.3 ps. PHYSICAL
+SS and 58.9 ps at FF against 100 ps, with latency up to 536.3 ps. On the same hand-off, ``make
+project-checks-physical`` gave ``scan-tile`` PASS (four chains of 1,064
+flops), ``scan-top`` PASS (four chains of 8,512 and two of 2,264 flops),
+``four-state`` PASS, and ``targets-check`` FAIL on the tile's utilization
+only (61.7% against 58%), with the top's SLVT share at 16.2%, the top's drop
+at 1.471% against its 1.5% and the sum at 1.747% against 2%.
 
 On the routed top top_eco_8 (RTL f00255d, flow of commits 79ba192 and
 6ec9d25), ``make scan-top four-state`` gave: ``scan-top`` PASS (four chains

@@ -158,8 +158,9 @@ Not run and still open
   ahead of the BUFx16f (about 45 ps), for example a size of the pin buffer
   itself, so that every tile lands within a few ps of the aim. That would
   also bring the flat and the views' budget references together.
-- The project's physical checks (scan, targets) ran on top_views_1 as given
-  in the checks guide; the tile and its own sign-off were not run again,
-  since its layout did not change.
+- ``make project-checks-physical`` on top_views_1: scan-tile, scan-top and
+  four-state pass; targets-check fails on the tile's utilization only (top
+  SLVT 16.2%, top drop 1.471%, sum 1.747%). The tile's own sign-off was not
+  run again, since its layout did not change.
 - top_eco_9's databases are kept in /var/cache/sacele-build/csi_top_eco9
   and its views in csi_tile_views_eco9, outside the repository.

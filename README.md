@@ -66,7 +66,10 @@ on two scan inputs into the first flops of the top's chains 4 and 5, and the
 skew across the hierarchy is 108.0 ps at SS against 100 ps (81.0 ps on
 top_eco_9): one buffer ahead of a tile's pin adds about 45 ps, so tiles 4
 and 5 stay 19 ps before the line-up's aim and tiles 6 and 7 end 21 ps after
-it. PHYSICAL
+it. Scan shift through the top's six chains and the tile's four passes,
+and the four-state simulation passes. The physical targets pass except the
+tile's utilization (61.7% against 58%): top SLVT 16.2%, the top's drop
+1.471% against its 1.5% and the sum 1.747% against 2%.
 
 The RTL is frozen. From here on an RTL change needs a reason from a report, a
 review or a failing test, and the commit names it. Since the freeze only the
@@ -113,8 +116,8 @@ limits state.
 | Top clock insertion and skew | 595 ps, 100 ps | sign-off on top_views_1: clk's registers at 463.4 ps mean at SS, skew 75.1 ps, port skew 31.9 ps against 50 ps, clock-pin slew 44.6 ps at most at TT against 60 ps, the AXI registers' mean at 468.9 ps; flat across the hierarchy: 38,576 flip-flops, latency up to 536.3 ps, skew 108.0 ps at SS (**miss**) and 58.9 ps at FF (top_eco_9: 81.0 ps, passed) | whole signoff run of `csi_top` and project clock check (build/timing_views1) on top_views_1 |
 | Top outline | near 4:1 | die 744.444 x 177.930 um, core 740.124 x 173.61 um (4.18:1), 65.8% used after routing (top_views_1: 27,116 cells, 4,047.7 um2) | sign-off of top_views_1 |
 | Top global route overflow | none | 0 after the route stage and after hold repair | top_route_16, top_repair_4 |
-| Channels between tiles | at most 10 um | 5.98 to 6.03 um | project targets check on top_eco_9 |
-| SLVT share | at most 32% of cells | tile 20.4%, top 16.2% | project targets check on the routed tile and top_eco_9 |
+| Channels between tiles | at most 10 um | 5.98 to 6.03 um | project targets check on top_views_1 |
+| SLVT share | at most 32% of cells | tile 20.4%, top 16.2% (4,406 of 27,116 cells) | project targets check on the routed tile and top_views_1 |
 | Static IR drop, top and split | 1.5%, 2% in all | top 1.31% on VDD and 1.47% on VSS (10.3 mV), tile 0.28%, sum 1.75% | whole signoff runs of `csi_top` on top_views_1 and `csi_tile` |
 | Timing models within 10 ps of flat | 10 ps | on top_views_1: worst +11.5 ps at SS (setup at `u_tile_7/scan_out[3]`) and +8.3 ps at FF, 24 checks over 10 ps in the four sessions of 6,942 (**miss**; top_eco_9 with the former views: +58.5 ps, 16,148 over) | project model-to-flat check (build/timing_views1), `runs/top_views_9b31127.rst` |
 | Top routing, GDS, sign-off | clean | top_views_1: routed to GDS with no router violation; routing, LVS, DRC, IR pass; electrical fails on 16 pins of one net at up to 333.7 ps of slew at SS against 320 ps (**miss**); whole sign-off run SIGNOFF OPEN with 27 passed, open on levels (the tile's OPEN) and electrical; top_eco_9 OPEN on levels alone | whole signoff runs of `csi_top`, `runs/top_views_9b31127.rst` |
