@@ -59,15 +59,15 @@ kept in build/signoff/csi_top_eco9.
 The project's own timing checks on top_views_1 (`doc/checks.rst`, section
 Last results; build/timing_views1): the tile views now differ from flat
 timing by up to 11.5 ps at SS and 8.3 ps at FF, with 24 checks over 10 ps
-(12 scan and status pins at SS, in both modes), against 58.5 ps and 16,148
+(12 scan and status pins at SS, each in both modes), against 58.5 ps and 16,148
 checks on top_eco_9 with the former views. Flat setup is met at every corner
 (+6.1 ps at SS; -5.8 ps on top_eco_9), but flat hold misses by 4.6 ps at SS
 on two scan inputs into the first flops of the top's chains 4 and 5, and the
 skew across the hierarchy is 108.0 ps at SS against 100 ps (81.0 ps on
 top_eco_9): one buffer ahead of a tile's pin adds about 45 ps, so tiles 4
 and 5 stay 19 ps before the line-up's aim and tiles 6 and 7 end 21 ps after
-it. Scan shift through the top's six chains and the tile's four passes,
-and the four-state simulation passes. The physical targets pass except the
+it. Scan shift passes through the top's six chains and the tile's four,
+and so does the four-state simulation. The physical targets pass except the
 tile's utilization (61.7% against 58%): top SLVT 16.2%, the top's drop
 1.471% against its 1.5% and the sum 1.747% against 2%.
 
