@@ -9,12 +9,17 @@
 # takes the wires of every net on those cells and on the listed nets, and
 # routes them again. Then it chooses cells on the paths that still miss
 # setup on the extracted wires to swap to their SLVT twins, which changes no
-# wire, and fix_apply.tcl swaps them in the routed database.
+# wire, and fix_apply.tcl swaps them in the routed database. Before all
+# that, it applies the driver sizes for slew that fix_size.tcl chose, and
+# moves and routes them like the cells at a violation.
 
 set build $::env(TOP_BUILD)
 read_db $build/9_eco.odb
+# the libraries once, for the route around the violations and for the swap
+source [file join [file dirname [info script]] corners.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set sized_boxes {}
 
 # read the ECO stage's violations
 set report $build/eco_drc.rpt
@@ -37,6 +42,30 @@ foreach line [split $text "\n"] {
     lappend boxes [list $x1 $y1 $x2 $y2]
   }
 }
+# the driver sizes for slew that fix_size.tcl chose on the extracted wires
+# Each sized cell is moved and routed again like the cells at a violation,
+# its box counting as one.
+set file [open $build/fix/sizes.txt]
+set sizes [split [string trim [read $file]] "\n"]
+close $file
+set sized 0
+foreach line $sizes {
+  if { $line eq "" } {
+    continue
+  }
+  lassign $line name master_name
+  set inst [$block findInst $name]
+  set master [[ord::get_db] findMaster $master_name]
+  if { $inst eq "NULL" || $master eq "NULL" } {
+    error "fix: no instance $name or master $master_name for a size"
+  }
+  $inst swapMaster $master
+  set box [$inst getBBox]
+  lappend sized_boxes [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+  incr sized
+}
+puts "fix: $sized drivers sized for slew"
 set nets [lsort -unique $nets]
 set markers [regexp -all {violation type:} $text]
 if { [llength $boxes] != $markers } {
@@ -55,8 +84,8 @@ if { [llength $open] } {
   error "fix: [llength $open] signal nets without wires in 9_eco.odb: [lrange $open 0 9]"
 }
 
-if { [llength $nets] > 0 } {
-  source [file join [file dirname [info script]] corners.tcl]
+set boxes [concat $boxes $sized_boxes]
+if { [llength $nets] > 0 || [llength $sized_boxes] > 0 } {
   set_routing_layers -signal M2-M7 -clock M5-M7
   remove_fillers
   # the cells within 1 um of a violation
@@ -75,7 +104,7 @@ if { [llength $nets] > 0 } {
       }
     }
   }
-  puts "fix: [llength $moved] cells within 1 um of a violation"
+  puts "fix: [llength $moved] cells within 1 um of a violation or a sized driver"
   # legalise them again with padding, all other cells held
   set locked {}
   foreach inst [$block getInsts] {
@@ -142,7 +171,6 @@ if { [llength $nets] > 0 } {
 # written first, and the next stage (fix_apply.tcl) applies the swaps to it.
 file mkdir $build/fix
 write_db $build/fix/routed.odb
-source [file join [file dirname [info script]] corners.tcl]
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] constraints.tcl]
 set_propagated_clock [all_clocks]
@@ -169,6 +197,8 @@ foreach inst [$block getInsts] {
   }
 }
 close $file
+set slew_over [llength [top_slew_violators 320.0]]
+puts "fix: $slew_over pins over the slew limit of 320 ps after the sizes and swaps"
 set slvt 0
 set cells 0
 foreach inst [$block getInsts] {

@@ -222,13 +222,16 @@ $(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/eco.inputs
 	@grep "^eco:" $(TOP_BUILD)/eco.log | sed 's/^/top: /'
 
 # Routing fix after the ECO stage
-# It routes again around the violations that the ECO stage's detailed route
-# left, and swaps cells on paths that miss setup to SLVT.
-$(TOP_BUILD)/fix.inputs: $(TOP_BUILD)/9_eco.odb flow/top/fix.tcl flow/top/fix_apply.tcl flow/top/corners.tcl \
+# It sizes drivers whose nets came out over the slew limit on the routed
+# wires, routes again around them and the violations that the ECO stage's
+# detailed route left, and swaps cells on paths that miss setup to SLVT.
+$(TOP_BUILD)/fix.inputs: $(TOP_BUILD)/9_eco.odb flow/top/fix_size.tcl flow/top/fix.tcl flow/top/fix_apply.tcl flow/top/corners.tcl \
   flow/top/netcheck.tcl flow/top/vtswap.tcl flow/top/constraints.tcl $(TOP_SDC) top-force
 	$(top_checksum)
 
 $(TOP_BUILD)/9_fix.odb: $(TOP_BUILD)/fix.inputs
+	$(call top_stage,fix_size)
+	@grep "^fix_size:\|^slew repair:" $(TOP_BUILD)/fix_size.log | sed 's/^/top: /'
 	$(call top_stage,fix)
 	@grep "^fix:" $(TOP_BUILD)/fix.log | sed 's/^/top: /'
 	$(call top_stage,fix_apply)

@@ -99,3 +99,145 @@ proc top_vt_swap {setup_margin hold_floor max_passes} {
   }
   return $swapped
 }
+
+# Slew repair on a routed database by driver size
+# The ECO stage's repair_design works on the global routes, and its detailed
+# route then takes every signal net again, so a net can come out with more
+# wire than repair saw. On top_views_1, u_wideband/net4870 (a BUFx3 driving
+# 20 loads across about 40 um) reached 333.7 ps at SS against the Liberty
+# limit of 320 ps, 104 ps of it in the wire. Swapping that driver and the
+# one before it to SLVT left 320.5 ps; a BUFx6f of the same flavour gives
+# 291.6 ps on the same wires. For each net with a pin over the limit less
+# the margin, this takes the driver's smallest larger drive of the same
+# function and flavour that brings every pin of the net under it, on the
+# wires as they are, and returns the list of {instance master} pairs. The
+# cells are put back as they were; the caller places and routes the sizes.
+proc top_slew_violators {limit} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if { $line eq "" || $line eq "max slew" || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line]
+         || [regexp {^-+$} $line] } {
+      continue
+    }
+    if { [regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \(VIOLATED\)$} $line -> pin lim slew slack] } {
+      if { $lim > $limit + 0.01 } {
+        error "slew repair: $pin has a limit of $lim ps, above the $limit ps set"
+      }
+      lappend pins $pin
+      continue
+    }
+    error "slew repair: unparsed line in the slew report: $line"
+  }
+  return $pins
+}
+
+# the cell that drives an instance pin's net, or NULL for a port or no net
+proc top_slew_driver {iterm} {
+  set net [$iterm getNet]
+  if { $net eq "NULL" } {
+    return NULL
+  }
+  foreach other [$net getITerms] {
+    if { [$other isOutputSignal] } {
+      return $other
+    }
+  }
+  return NULL
+}
+
+# the worst slew over a net's input pins, in ps
+proc top_slew_net_worst {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set pin [sta::find_pin $name]
+    if { $pin eq "NULL" || $pin eq "" } {
+      error "slew repair: no timing pin $name"
+    }
+    set slew [get_property $pin slew_max]
+    if { ![string is double -strict $slew] } {
+      error "slew repair: no slew at $name"
+    }
+    set worst [expr {max($worst, $slew)}]
+  }
+  return $worst
+}
+
+proc top_slew_sizes {limit margin} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set target [expr {$limit - $margin}]
+  set_max_transition $target [current_design]
+  set pins [top_slew_violators $target]
+  set_max_transition $limit [current_design]
+  set drivers {}
+  foreach name $pins {
+    set pin [sta::find_pin $name]
+    if { $pin eq "NULL" || $pin eq "" } {
+      if { [llength [get_ports -quiet $name]] } {
+        puts "slew repair: port $name is over $target ps, and this stage does not size for ports"
+        continue
+      }
+      error "slew repair: no timing pin $name"
+    }
+    set driver [top_slew_driver [sta::sta_to_db_pin $pin]]
+    if { $driver eq "NULL" } {
+      puts "slew repair: $name is over $target ps, and its net has no cell driving it"
+      continue
+    }
+    lappend drivers [[$driver getInst] getName]
+  }
+  set sizes {}
+  foreach name [lsort -unique $drivers] {
+    set inst [$block findInst $name]
+    set master [$inst getMaster]
+    set pins_of [lsort [lmap mterm [$master getMTerms] { $mterm getName }]]
+    if { ![regexp {^(.+)x(p?[0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} [$master getName] -> base drive fast flavour] } {
+      puts "slew repair: $name ([$master getName]) has no drive series by its name"
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set net [$iterm getNet]
+      }
+    }
+    set before [top_slew_net_worst $net]
+    # the larger drives of the same function and flavour, smallest first
+    set candidates {}
+    foreach lib [$db getLibs] {
+      foreach other [$lib getMasters] {
+        if { [regexp "^[string map {+ \\+} $base]x(p?\[0-9\]+)(f?)_ASAP7_75t_${flavour}\$" [$other getName]]
+             && [$other getWidth] * [$other getHeight] > [$master getWidth] * [$master getHeight]
+             && [lsort [lmap mterm [$other getMTerms] { $mterm getName }]] eq $pins_of } {
+          lappend candidates [list [expr {[$other getWidth] * [$other getHeight]}] [$other getName]]
+        }
+      }
+    }
+    set chosen ""
+    foreach candidate [lsort -integer -index 0 $candidates] {
+      $inst swapMaster [$db findMaster [lindex $candidate 1]]
+      set worst [top_slew_net_worst $net]
+      if { $worst < $target } {
+        set chosen [lindex $candidate 1]
+        break
+      }
+    }
+    $inst swapMaster $master
+    if { $chosen eq "" } {
+      puts [format "slew repair: %s (%s) %.1f ps, no larger drive of it brings its net under %.1f ps" \
+        $name [$master getName] $before $target]
+      continue
+    }
+    puts [format "slew repair: %s %s -> %s, worst pin of %s %.1f -> %.1f ps" \
+      $name [$master getName] $chosen [$net getName] $before $worst]
+    lappend sizes [list $name $chosen]
+  }
+  return $sizes
+}
