@@ -439,6 +439,23 @@ Each check was run once on a bad input and failed as shown.
 Last results
 ============
 
+On the hand-off top_fix_6, top_views_1 through the fix stage of commit
+1448ea8 (``runs/top_fix_1448ea8.rst``), ``make project-checks-timing``
+(scripts of commit b7ebfc9, build/timing_views1s) fails all three verdicts.
+The tile views differ from flat timing by up to +11.9 ps at SS and +5.6 ps
+at FF, with 32 checks over 10 ps, all at SS (scan pins of ``u_tile_0``,
+``u_tile_6`` and ``u_tile_7`` and ``u_tile_3/sts_slot_free``); clk's
+budgets count from 451.5 ps flat and 463.3 ps on the views. Flat setup is
+met at every corner and mode (+6.1 ps at SS), and flat hold misses by
+4.3 ps at SS on ``scan_in[4]`` into ``u_axil/s_axi_rdata[24]`` (+0.6 ps at
+FF). The skew across the hierarchy is 110.8 ps at SS and 61.0 ps at FF
+against 100 ps, with latency up to 539.0 ps. ``make -k
+project-checks-physical`` on the same hand-off gave ``scan-tile`` PASS,
+``scan-top`` PASS (all 38,576 scan flops on the six chains),
+``four-state`` PASS, ``rtl-ctrl-proof`` PASS, and ``targets-check`` FAIL
+on the tile's utilization only (61.7% against 58%; top SLVT 16.2%, top drop
+1.471%, sum 1.747%, channels 5.98 to 6.03 um).
+
 On the routed top top_views_1 (RTL f00255d, flow of commits 9b31127 to
 6bfeaa3, tile views of commit 9b31127), ``make project-checks-timing``
 (scripts of commit b7ebfc9, build/timing_views1) fails all three verdicts.

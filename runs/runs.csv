@@ -94,3 +94,9 @@ top_eco_10a,csi_top,f00255d,ECO first try (a port register group 50.4 ps after t
 top_eco_10,csi_top,f00255d,ECO with one skew stage taken back and one AXI port buffer (0 violations),,,,-5.9,-5.9,1.8,,0,top_views_9b31127.rst
 top_fix_5a,csi_top,f00255d,fix stage (swap read driver pins only; 0 cells swapped),,,,-5.9,-5.9,1.8,,0,top_views_9b31127.rst
 top_fix_5,csi_top,f00255d,fix stage with the capturing flops in the swap: 1 flop to SLVT (sign-off setup +6.1 ps at SS and hold +1.8 ps at FF; electrical: 16 pins over the slew limit),27116,4047.7,65.8,6.1,0.0,1.8,,0,top_views_9b31127.rst
+top_fix_6,csi_top,f00255d,fix stage with slew sizing on top_eco_10: 1 driver sized (BUFx3 to BUFx6f) and 110 nets routed again and 1 cell to SLVT (sign-off setup +5.9 ps at SS and hold +0.6 ps at FF; electrical passes; one M6 spacing marker of sign-off's routing rules and 0 DRC violations),27116,4047.8,65.8,5.9,0.0,0.6,,1,top_fix_1448ea8.rst
+top_cts_8,csi_top,f00255d,clock tree with the tiles lined up by pin-buffer drive (top_views_2; placement estimate),,,,-163.4,-4366.7,5.8,,,top_fix_1448ea8.rst
+top_route_20,csi_top,f00255d,route stage (top_views_2; global routes),,,,-78.0,-1056.6,-13.6,0,,top_fix_1448ea8.rst
+top_repair_6,csi_top,f00255d,hold repair (top_views_2; global routes),,,,-49.3,-1005.0,3.6,,,top_fix_1448ea8.rst
+top_route_21,csi_top,f00255d,detailed route (top_views_2),,,,,,,,10,top_fix_1448ea8.rst
+top_eco_11,csi_top,f00255d,ECO with the tiles' line-up on the extracted wires (top_views_2; stopped on GRT-0232 at the global route's end: the tile step overwrote the stage's record of every cell),,,,-45.9,,-1.6,,,top_fix_1448ea8.rst
