@@ -441,6 +441,128 @@ proc prune_clock_leaves {} {
     }
   }
 }
+# Line a tile up by the drive of its pin buffer and of buffers ahead of it
+# A BUFx2 ahead of a tile's pin buffer (a BUFx16f) adds about 45 ps, and
+# with a bound of half that step tiles 4 and 5 stayed 19 ps before the aim
+# and tiles 6 and 7 ended 21 ps after it (top_views_1); the project's check
+# across the hierarchy then read 108.0 ps of skew at SS against 100 ps. A
+# smaller pin buffer adds a few picoseconds a step, and a buffer ahead of it
+# adds 20 to 45 ps by its drive. For each tile this tries the pin buffer's
+# drives, and while the tile stays more than 10 ps early it puts one more
+# buffer ahead of the pin buffer and tries every pair of drives of the two,
+# keeping the pair nearest the aim. The tile registers' mean follows the
+# pin's transition through the tile's clock table, and a pair is taken only
+# while the tile pin's transition stays within 45 ps and the pin buffer's
+# within 60 ps at the slow corner.
+set tile_pin_cells [lmap drive {16f 12f 10 8 6f 5 4 3} { string cat BUFx$drive _ASAP7_75t_L }]
+set tile_ahead_cells [lmap drive {12f 8 6f 4 3 2} { string cat BUFx$drive _ASAP7_75t_L }]
+proc tile_fit {group index ahead aim} {
+  set db [ord::get_db]
+  set pin_buffer [[ord::get_db_block] findInst clk_tile_pin_$index]
+  set ahead_cells [expr {$ahead eq "" ? [list ""] : $::tile_ahead_cells}]
+  set best {}
+  set best_error 1e9
+  foreach ahead_cell $ahead_cells {
+    if { $ahead_cell ne "" } {
+      $ahead swapMaster [$db findMaster $ahead_cell]
+    }
+    foreach pin_cell $::tile_pin_cells {
+      $pin_buffer swapMaster [$db findMaster $pin_cell]
+      set mean [group_mean $group]
+      set tile_slew [get_property [get_pins u_tile_$index/clk] slew_max]
+      set buffer_slew [get_property [get_pins clk_tile_pin_$index/A] slew_max]
+      if { $tile_slew > 45.0 || $buffer_slew > 60.0 } {
+        continue
+      }
+      # the larger drives come first and win a tie within 0.5 ps
+      if { abs($aim - $mean) < $best_error - 0.5 } {
+        set best_error [expr {abs($aim - $mean)}]
+        set best [list $ahead_cell $pin_cell]
+      }
+    }
+  }
+  if { ![llength $best] } {
+    error "cts: no drive of tile $index's pin buffer keeps its transitions"
+  }
+  lassign $best ahead_cell pin_cell
+  if { $ahead_cell ne "" } {
+    $ahead swapMaster [$db findMaster $ahead_cell]
+  }
+  $pin_buffer swapMaster [$db findMaster $pin_cell]
+  return [group_mean $group]
+}
+# the last buffer ahead of a tile's pin buffer, or "" while it has none
+# (insert_buffer takes -buffer_name as a prefix and appends a number)
+proc tile_ahead {index} {
+  set net [[[[ord::get_db_block] findInst clk_tile_pin_$index] findITerm A] getNet]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [string match clock_tile_delay_${index}_* [[$iterm getInst] getName]] } {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+proc tile_line_up {group index aim} {
+  set block [ord::get_db_block]
+  set tile [$block findInst u_tile_$index]
+  set late [tile_fit $group $index [tile_ahead $index] $aim]
+  set added 0
+  while { $late < $aim - 10.0 && $added < 4 } {
+    set count [llength [lsearch -all [lmap inst [$block getInsts] { $inst getName }] clock_tile_delay_${index}_*]]
+    # the swaps of tile_fit leave the estimate out of date, and insert_buffer
+    # then stops with EST-0104
+    estimate_parasitics -placement
+    insert_buffer -load_pins [get_pins clk_tile_pin_$index/A] -buffer_cell BUFx4_ASAP7_75t_L \
+      -location [list [tile_pin_x $index] [expr {[microns [[$tile getBBox] yMin]] - 4.0 - 1.0 * $count}]] \
+      -buffer_name clock_tile_delay_${index}_
+    incr added
+    set late [tile_fit $group $index [tile_ahead $index] $aim]
+  }
+  # the chain from the pair's net to the tile pin
+  set cells [list [[[$block findInst clk_tile_pin_$index] getMaster] getName]]
+  set inst [$block findInst clk_tile_pin_$index]
+  while { 1 } {
+    set up ""
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if { [$iterm isOutputSignal] && [string match clock_tile_delay_${index}_* [[$iterm getInst] getName]] } {
+        set up [$iterm getInst]
+      }
+    }
+    if { $up eq "" } {
+      break
+    }
+    set cells [linsert $cells 0 [[$up getMaster] getName]]
+    set inst $up
+  }
+  list $late $added $cells
+}
+# Each tile's pin buffer loads its pair's net, which also drives the other
+# tile of the pair and two taps: on the first try of this line-up, tile 0's
+# pin buffer going from a BUFx16f to a BUFx4 made tile 1 16 ps earlier. So
+# the tiles go first and twice, before the taps and gates are lined up,
+# and once more after them for the taps' own chains.
+proc tile_round {round aim} {
+  global groups
+  set added 0
+  foreach group $groups {
+    lassign $group kind pin
+    if { $kind ne "tile" } {
+      continue
+    }
+    set index [string range $pin 7 7]
+    set before [group_mean $group]
+    lassign [tile_line_up $group $index $aim] late more cells
+    incr added $more
+    puts [format "cts: tile  %-20s round %d %6.1f -> %6.1f ps, aim %.1f ps, %d more buffers, %s" \
+      $pin $round $before $late $aim $more [join $cells " > "]]
+  }
+  return $added
+}
+set tile_buffers 0
+incr tile_buffers [tile_round 1 $aim]
+incr tile_buffers [tile_round 2 $aim]
+estimate_parasitics -placement
+
 set inserted 0
 set joins 0
 foreach group $groups {
@@ -463,20 +585,17 @@ foreach group $groups {
     estimate_parasitics -placement
     incr joins
   }
-  # A buffer ahead of a tile's pin buffer drives that BUFx16f's input and
-  # adds about 45 ps, so a tile takes one only while it is more than half of
-  # that early. With the 15 ps bound, tiles 4 to 7 went from 19 ps early to
-  # 26 ps late (top_views_1a).
-  set bound [expr {$kind eq "tile" ? 22.5 : 15.0}]
   set before [group_mean $group]
+  if { $kind eq "tile" } {
+    continue
+  }
+  set bound 15.0
   set late $before
   set added 0
   while { $late < $aim - $bound && $added < 12 } {
     set insts [lmap one $pin {$block findInst [string range $one 0 [expr {[string last / $one] - 1}]]}]
     set inst [lindex $insts 0]
-    if { $kind eq "tile" } {
-      set location [list [tile_pin_x [string range $pin 7 7]] [expr {[microns [[$inst getBBox] yMin]] - 4.0}]]
-    } elseif { $kind eq "flops" } {
+    if { $kind eq "flops" } {
       # A slice's taps come 130 to 230 ps before the tiles' flops, and
       # five to nine buffers stacked at the tap, in the middle of its
       # registers, overflowed a routing cell of the quantizer, where every
@@ -506,9 +625,12 @@ foreach group $groups {
       $before $late $added]
   }
 }
+incr tile_buffers [tile_round 3 $aim]
+incr inserted $tile_buffers
 estimate_parasitics -placement
 set core_latency [mean_clock_arrival clk slow]
-puts [format "cts: %d buffers line the groups up, clk registers at %.1f ps mean" $inserted $core_latency]
+puts [format "cts: %d buffers line the groups up, %d of them at the tiles, clk registers at %.1f ps mean" \
+  $inserted $tile_buffers $core_latency]
 
 # useful skew at the loader's bus register
 # The channel port's inputs reach the bus register at the tiles' midpoint

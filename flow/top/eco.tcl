@@ -268,6 +268,134 @@ foreach target $targets {
 }
 puts "eco: $skew_buffers buffers of useful skew at the bus register"
 
+# line the tiles up with the top's registers, on the extracted wires
+# The clock stage lines each tile up on the placement estimate, and the
+# memories' clock buffers and the other edits that follow it load the same
+# pair nets. On top_views_1 the tiles' registers came 13 to 26 ps before
+# the top registers' mean and 14 ps after it, and the project's check
+# across the hierarchy read 108.0 ps of skew at SS against 100 ps. Here each
+# tile's registers' mean (the arrival at its pin plus the tile's clock
+# table at the pin's transition) is brought to the top registers' mean at
+# the slow corner, by the drives of its pin buffer and of the last buffer
+# ahead of it, or, while it stays more than 10 ps early, one more buffer
+# ahead. Twice, since a pin buffer's input loads the pair's net, which also
+# drives the other tile of the pair and two taps. The transitions at the
+# tile pin and at the pin buffer's input stay within 60 ps at the slow
+# corner (sign-off bounds the clock pins' transition at 60 ps at TT).
+# A new net has no extracted wire here; the ones ahead of a pin buffer are
+# about 1 um long.
+set eco_tile_table {}
+set file [open $::env(TOP_TILE_VIEWS)/csi_tile_slow_clock.txt]
+foreach line [split [read $file] "\n"] {
+  if { [regexp {^\s*([0-9.]+)\s+([0-9.]+)\s*$} $line -> slew arrival] } {
+    lappend eco_tile_table $slew $arrival
+  } elseif { [string trim $line] ne "" && ![string match #* [string trim $line]] } {
+    error "eco: unread line in the tile's clock table: $line"
+  }
+}
+close $file
+if { [llength $eco_tile_table] < 4 } {
+  error "eco: the tile's clock table has fewer than two rows"
+}
+proc eco_arrival {pin_name} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set found [::clock_arrival::at_vertex $vertex rise]
+  foreach clock [dict keys $found] {
+    if { [dict exists $found $clock slow] } {
+      return [expr {[dict get $found $clock slow] * 1e12}]
+    }
+  }
+  error "eco: no clock reaches $pin_name"
+}
+proc eco_tile_mean {index} {
+  global eco_tile_table
+  set pin u_tile_$index/clk
+  set slew [expr {[get_property [get_pins $pin] slew_max] * 1.0}]
+  set rows [expr {[llength $eco_tile_table] / 2}]
+  for {set row 0} {$row < $rows - 1} {incr row} {
+    lassign [lrange $eco_tile_table [expr {2 * $row}] [expr {2 * $row + 3}]] slew_0 mean_0 slew_1 mean_1
+    if { $slew <= $slew_1 || $row == $rows - 2 } {
+      return [expr {[eco_arrival $pin] + $mean_0 + ($slew - $slew_0) / ($slew_1 - $slew_0) * ($mean_1 - $mean_0)}]
+    }
+  }
+}
+# the buffer that drives a tile's pin buffer, when the clock stage put one there
+proc eco_tile_ahead {index} {
+  set net [[[[ord::get_db_block] findInst clk_tile_pin_$index] findITerm A] getNet]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [string match clock_*delay_* [[$iterm getInst] getName]] } {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+set eco_tile_pin_cells [lmap drive {16f 12f 10 8 6f 5 4 3} { string cat BUFx$drive _ASAP7_75t_L }]
+set eco_tile_ahead_cells [lmap drive {12f 8 6f 4 3 2} { string cat BUFx$drive _ASAP7_75t_L }]
+proc eco_tile_fit {index aim} {
+  global eco_tile_pin_cells eco_tile_ahead_cells
+  set db [ord::get_db]
+  set pin_buffer [[ord::get_db_block] findInst clk_tile_pin_$index]
+  set ahead [eco_tile_ahead $index]
+  set ahead_cells [expr {$ahead eq "" ? [list ""] : $eco_tile_ahead_cells}]
+  set kept [list [expr {$ahead eq "" ? "" : [[$ahead getMaster] getName]}] [[$pin_buffer getMaster] getName]]
+  set best {}
+  set best_error 1e9
+  foreach ahead_cell $ahead_cells {
+    if { $ahead_cell ne "" } {
+      $ahead swapMaster [$db findMaster $ahead_cell]
+    }
+    foreach pin_cell $eco_tile_pin_cells {
+      $pin_buffer swapMaster [$db findMaster $pin_cell]
+      set mean [eco_tile_mean $index]
+      if { [get_property [get_pins u_tile_$index/clk] slew_max] > 60.0
+           || [get_property [get_pins clk_tile_pin_$index/A] slew_max] > 60.0 } {
+        continue
+      }
+      # the larger drives come first and win a tie within 0.5 ps
+      if { abs($aim - $mean) < $best_error - 0.5 } {
+        set best_error [expr {abs($aim - $mean)}]
+        set best [list $ahead_cell $pin_cell]
+      }
+    }
+  }
+  if { ![llength $best] } {
+    puts "eco: tile $index keeps its buffers, since no other drive keeps the transitions within 60 ps"
+    set best $kept
+  }
+  lassign $best ahead_cell pin_cell
+  if { $ahead_cell ne "" } {
+    $ahead swapMaster [$db findMaster $ahead_cell]
+  }
+  $pin_buffer swapMaster [$db findMaster $pin_cell]
+  return [eco_tile_mean $index]
+}
+set eco_tile_buffers 0
+foreach round {1 2} {
+  set aim [mean_clock_arrival clk slow]
+  for {set index 0} {$index < 8} {incr index} {
+    set tile_before [eco_tile_mean $index]
+    set late [eco_tile_fit $index $aim]
+    set added 0
+    while { $late < $aim - 10.0 && $added < 2 } {
+      set pin_buffer [$block findInst clk_tile_pin_$index]
+      lassign [$pin_buffer getLocation] x y
+      insert_buffer -load_pins [get_pins clk_tile_pin_$index/A] -buffer_cell BUFx4_ASAP7_75t_L \
+        -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] \
+          [expr {double($y) / [$block getDbUnitsPerMicron] - 1.5}]] -buffer_name clock_eco_delay_${index}_
+      incr added
+      incr eco_tile_buffers
+      set late [eco_tile_fit $index $aim]
+    }
+    set ahead [eco_tile_ahead $index]
+    puts [format "eco: tile %d round %d, registers %.1f -> %.1f ps against the top's mean of %.1f ps at the slow corner, %d buffers more, %s%s" \
+      $index $round $tile_before $late $aim $added \
+      [expr {$ahead eq "" ? "" : "[[$ahead getMaster] getName] > "}] [[[$block findInst clk_tile_pin_$index] getMaster] getName]]
+  }
+}
+puts [format "eco: tiles lined up with %d buffers more, the top's registers at %.1f ps mean at the slow corner" \
+  $eco_tile_buffers [mean_clock_arrival clk slow]]
+
 # delay the AXI tree to the core tree, on the extracted wires
 # The clock stage lines the AXI registers up with the core registers on the
 # placement estimate, which reads the core tree about 50 ps earlier than its
