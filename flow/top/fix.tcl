@@ -87,6 +87,26 @@ if { [llength $open] } {
 set boxes [concat $boxes $sized_boxes]
 if { [llength $nets] > 0 || [llength $sized_boxes] > 0 } {
   set_routing_layers -signal M2-M7 -clock M5-M7
+  # The clock trunk's rule (cts.tcl) asks for twice the spacing on M6 and
+  # M7, 64 nm, but the technology LEF's spacing table asks 72 nm beside a
+  # wire wider than 33 nm, and the trunk's wires are 96 nm wide. The router
+  # keeps other nets at the rule's spacing from a wire that carries it, so
+  # on top_fix_6 it put a data net that it routed here again 64 nm beside a
+  # trunk wire on M6, which the sign-off routing check counts as a spacing
+  # violation. The routes that this stage adds keep the table's 72 nm; the
+  # trunk's own wires stay as they are.
+  set trunk_rule [$block findNonDefaultRule clock_trunk]
+  if { $trunk_rule eq "NULL" } {
+    error "fix: no non-default rule clock_trunk"
+  }
+  foreach name {M6 M7} {
+    set layer_rule [$trunk_rule getLayerRule [[ord::get_db_tech] findLayer $name]]
+    if { $layer_rule eq "NULL" } {
+      error "fix: the rule clock_trunk has no $name rule"
+    }
+    $layer_rule setSpacing [expr {max([$layer_rule getSpacing], round(0.072 * $dbu))}]
+    puts "fix: clock_trunk spacing on $name [expr {double([$layer_rule getSpacing]) / $dbu}] um"
+  }
   remove_fillers
   # the cells within 1 um of a violation
   set moved {}

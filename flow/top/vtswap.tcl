@@ -6,8 +6,8 @@
 # whose setup slack is under the margin, and on the worst path to each it
 # swaps the data cells that are not SLVT yet, their hold slack at the
 # output allowing. The launching and capturing flops count as data cells;
-# the clock tree's cells stay as they are. It returns the number of cells
-# swapped.
+# the clock tree's cells stay as they are, but for a clock gate whose enable
+# is the endpoint. It returns the number of cells swapped.
 proc top_vt_swap {setup_margin hold_floor max_passes} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -25,12 +25,26 @@ proc top_vt_swap {setup_margin hold_floor max_passes} {
     # freed vertices.
     set seen [dict create]
     set drivers {}
+    set gates {}
     foreach end $ends {
       # The capturing flop has no driver pin on its path, so it is taken from
       # the endpoint, with its output for the hold check (on top_views_1 it
       # was the last RVT cell of the worst path, and the stage swapped none).
       set end_pin [$end pin]
-      if { ![$end_pin is_top_level_port] } {
+      # A clock gate's enable ends a gating check. On top_views_2 the worst
+      # setup path after the fix stage's first swap (-13.7 ps at SS) ran from
+      # rpt_ready into the report's data gate, every data cell SLVT already
+      # and the gate RVT, with 74 ps of setup at its enable; its SLVT twin
+      # took the path to +21.0 ps in a probe on the final views, and moved
+      # no other endpoint's worst setup or hold. Its output is a clock net,
+      # so its swap is judged by the design's worst hold, not by its pin's.
+      if { ![$end_pin is_top_level_port] && [string match */ENA [get_full_name $end_pin]] } {
+        set inst [sta::sta_to_db_inst [$end_pin instance]]
+        if { [string match ICG* [[$inst getMaster] getName]] && ![dict exists $seen [$inst getName]] } {
+          dict set seen [$inst getName] 1
+          lappend gates [$inst getName]
+        }
+      } elseif { ![$end_pin is_top_level_port] } {
         set name [[sta::sta_to_db_inst [$end_pin instance]] getName]
         set outputs [get_pins -quiet -of_objects [$end_pin instance] -filter "direction == output"]
         if { [llength $outputs] == 1 && ![dict exists $seen $name] } {
@@ -86,6 +100,27 @@ proc top_vt_swap {setup_margin hold_floor max_passes} {
         continue
       }
       $inst swapMaster $twin
+      incr changed
+    }
+    foreach name $gates {
+      set inst [$block findInst $name]
+      set master [$inst getMaster]
+      if { ![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> base flavour] } {
+        continue
+      }
+      set twin [$db findMaster ${base}SL]
+      if { $twin eq "NULL" } {
+        continue
+      }
+      set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+      $inst swapMaster $twin
+      set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+      if { $hold_after < $hold_before && $hold_after < $hold_floor } {
+        $inst swapMaster $master
+        puts [format "vt swap: clock gate %s kept, hold WNS %.1f -> %.1f ps with its twin" $name $hold_before $hold_after]
+        continue
+      }
+      puts [format "vt swap: clock gate %s to %s, hold WNS %.1f -> %.1f ps" $name [$twin getName] $hold_before $hold_after]
       incr changed
     }
     set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
