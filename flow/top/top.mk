@@ -155,7 +155,7 @@ $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/droute.inputs
 # at SS from -1,189 to -547 ps, while the worst setup path moved from -67.8
 # to -79.7 ps.
 TOP_ECO ?= 1
-TOP_FINAL_SOURCE := $(if $(filter 0,$(TOP_ECO)),8_route,9_fix)
+TOP_FINAL_SOURCE := $(if $(filter 0,$(TOP_ECO)),8_route,9_skew)
 
 $(TOP_BUILD)/final.inputs: $(TOP_BUILD)/$(TOP_FINAL_SOURCE).odb $(TOP_SDC) flow/top/final.tcl flow/top/corners.tcl flow/top/constraints.tcl top-force
 	$(call top_checksum,$(TOP_TILE_CORNERS))
@@ -237,6 +237,19 @@ $(TOP_BUILD)/9_fix.odb: $(TOP_BUILD)/fix.inputs
 	$(call top_stage,fix_apply)
 	@grep "^fix_apply:" $(TOP_BUILD)/fix_apply.log | sed 's/^/top: /'
 
-.PHONY: top-eco top-fix
+# Port-register skew after the fix stage
+# It swaps the ECO stage's useful-skew buffers to SLVT where their flops lie
+# more than 45 ps after clk's mean on the fix stage's wires (sign-off bounds
+# the port registers at 50 ps), and moves no wire.
+$(TOP_BUILD)/skew.inputs: $(TOP_BUILD)/9_fix.odb flow/top/skew.tcl flow/top/clockpins.tcl flow/top/corners.tcl \
+  flow/top/constraints.tcl $(TOP_SDC) top-force
+	$(call top_checksum,$(TOP_TILE_CORNERS))
+
+$(TOP_BUILD)/9_skew.odb: $(TOP_BUILD)/skew.inputs
+	$(call top_stage,skew)
+	@grep "^skew:" $(TOP_BUILD)/skew.log | sed 's/^/top: /'
+
+.PHONY: top-eco top-fix top-skew
 top-eco: $(TOP_BUILD)/9_eco.odb
 top-fix: $(TOP_BUILD)/9_fix.odb
+top-skew: $(TOP_BUILD)/9_skew.odb
