@@ -439,6 +439,26 @@ Each check was run once on a bad input and failed as shown.
 Last results
 ============
 
+On the hand-off top_skew_1, top_views_2 through the fix stage of commit
+d6e155e and the skew stage of commit aa6592a
+(``runs/top_views2_aa6592a.rst``), ``make project-checks-timing`` (scripts
+of commit b7ebfc9, build/timing_v2s) passes the flat and clock verdicts and
+fails model to flat. Flat setup is met at every corner and mode (+11.4 ps
+at SS) and so is flat hold (+2.3 ps at SS, +5.8 ps at FF); clk's budgets
+count from 461.3 ps flat and 460.6 ps on the views at SS. The skew across
+the hierarchy is 87.9 ps at SS and 49.2 ps at FF against 100 ps, with
+latency up to 542.4 ps. The tile views differ from flat timing by up to
++21.3 ps at SS (hold at ``u_tile_7/scan_out[0]`` and ``[1]``) and -11.4 ps
+at FF, with 36 checks over 10 ps. ``make -k project-checks-physical`` on
+the same hand-off gave ``scan-tile`` PASS, ``four-state`` PASS,
+``rtl-ctrl-proof`` PASS and ``targets-check`` FAIL on the tile's
+utilization only (61.7% against 58%; top SLVT 17.0%, top drop 1.465%, sum
+1.741%, channels 5.98 to 6.03 um). Its ``scan-top`` first stopped on
+``no model for ICGx1_ASAP7_75t_SL``, since the fix stage had swapped two
+clock gates to SLVT; with the gate's flavour twins written as shells of
+the one model (``tests/scan/scan_shift.py``), ``scan-top`` PASS (all
+38,576 scan flops on the six chains).
+
 On the hand-off top_fix_6, top_views_1 through the fix stage of commit
 1448ea8 (``runs/top_fix_1448ea8.rst``), ``make project-checks-timing``
 (scripts of commit b7ebfc9, build/timing_views1s) fails all three verdicts.

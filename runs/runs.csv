@@ -100,3 +100,7 @@ top_route_20,csi_top,f00255d,route stage (top_views_2; global routes),,,,-78.0,-
 top_repair_6,csi_top,f00255d,hold repair (top_views_2; global routes),,,,-49.3,-1005.0,3.6,,,top_fix_1448ea8.rst
 top_route_21,csi_top,f00255d,detailed route (top_views_2),,,,,,,,10,top_fix_1448ea8.rst
 top_eco_11,csi_top,f00255d,ECO with the tiles' line-up on the extracted wires (top_views_2; stopped on GRT-0232 at the global route's end: the tile step overwrote the stage's record of every cell),,,,-45.9,,-1.6,,,top_fix_1448ea8.rst
+top_eco_12,csi_top,f00255d,ECO rerun from top_route_21 with the tile step's variable renamed (top_views_2; 405 cells new or changed; tiles within -1.3 to +5.4 ps of the top registers' mean; 0 violations),,,,-45.9,,-1.6,,0,top_views2_aa6592a.rst
+top_fix_7,csi_top,f00255d,fix stage with the trunk rule's spacing at 72 nm and no clock-gate swap: 1 driver sized (AND3x1 to AND3x2) and 52 nets routed again and 243 cells to SLVT (hand-off stage -13.7 ps at SS on rpt_ready into the report's data gate),,,,-13.7,-13.7,2.2,,0,top_views2_aa6592a.rst
+top_fix_8,csi_top,f00255d,fix stage with the clock-gate swap: 352 cells to SLVT of them 2 clock gates (hand-off stage +0.4 ps at SS; sign-off stopped before drc: port skew 51.5 ps at SS against 50 ps and routing passes),,,,0.4,0.0,2.3,,0,top_views2_aa6592a.rst
+top_skew_1,csi_top,f00255d,skew stage: bus_eco_skew_0 to SLVT (its nine port registers +51.5 to +46.1 ps after clk's mean at SS); whole sign-off OPEN with 28 passed (setup +1.3 ps at SS and hold +2.3 ps at SS and +5.8 ps at FF),27133,4042.7,65.8,1.3,0.0,2.3,,0,top_views2_aa6592a.rst

@@ -163,6 +163,18 @@ def main():
         models = set(re.findall(r"^module\s+(\S+?)\s*\(", handle.read(), re.M))
     models.add("ICGx1_ASAP7_75t_R")
     sources = [library, CLOCK_GATE]
+    # The top's fix stage may swap a clock gate to its LVT or SLVT twin
+    # (two gates of the hand-off of commit aa6592a are SLVT). The twins have
+    # the one function, so each is written here as a shell around the model.
+    twins = os.path.join(build, "clock_gate_twins.sv")
+    with open(twins, "w") as handle:
+        for flavour in ("L", "SL"):
+            handle.write(f"module ICGx1_ASAP7_75t_{flavour} (output logic GCLK, input logic ENA, "
+                         f"input logic SE, input logic CLK);\n"
+                         f"    ICGx1_ASAP7_75t_R u_gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));\n"
+                         f"endmodule\n")
+            models.add(f"ICGx1_ASAP7_75t_{flavour}")
+    sources.append(twins)
     if options.level == "top":
         models |= {os.path.basename(path)[:-3] for path in MACRO_MODELS}
         sources += MACRO_MODELS

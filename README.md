@@ -18,8 +18,8 @@ routed on M2 to M5 with no violation. Drawn by `make tile-picture`.*
 
 <img src="doc/images/csi_top_final.png" width="800" alt="csi_top as handed off">
 
-*`csi_top` as handed off (top_views_1 through the fix stage of commit
-1448ea8, run top_fix_6): 744.4 x 177.9 um, the eight tiles along the north
+*`csi_top` as handed off (top_views_2 through the fix stage of commit
+d6e155e and the skew stage of commit aa6592a, run top_skew_1): 744.4 x 177.9 um, the eight tiles along the north
 edge with the keep-out between `u_tile_4` and `u_tile_5`, each tile's SRAM
 below it, the loader's bus register in the middle of the band, and east of
 the keep-out the selector, the quantizer with the 64x28 between two bumps,
@@ -32,55 +32,39 @@ OPEN, with 26 checks passed and two open: tile-level mutants that no port can
 see at `CMUL_COUNT` 1, and the RTL-to-netlist comparison, which pairs a
 recoded state register wrongly (a `tool:` row; the project's `rtl-ctrl-proof`
 stands in for that block; tried again with signoff 1.6d on 2026-12-27,
-`--only rtl`, three times, with the same result).
+`--only rtl`, four times, with the same result).
 
-The top's layout is top_views_1 (`runs/top_views_9b31127.rst`), run from
-its placement with the flow of commits 9b31127 to 6bfeaa3 on the tile views
-that the views stage writes (setup and hold checks as tables against the
-clock and data transitions with the tile's derates, clock-to-output tables,
-an early twin of each view for hold, and a table of the tile registers'
-mean clock arrival against the transition at the tile's pin), taken through
-the fix stage of commit 1448ea8 (run top_fix_6, `runs/top_fix_1448ea8.rst`).
-That fix stage sizes the driver of each net that the ECO stage's route left
-within 20 ps of the 320 ps slew limit: one BUFx3 of the wideband
-accumulator became a BUFx6f, which took its net from 333.7 to 291.6 ps at
-SS, and 110 nets around it were routed again. Its whole sign-off run
-(signoff 1.6d, `runs/signoff.csv`, build/signoff/csi_top) ends SIGNOFF FAIL
-as run, with 27 checks passed, levels open and routing failed; with the
-routing miss on the pending list it reads OPEN. Electrical now passes
-(worst slew 285.5 ps at SS). Routing fails on one M6 spacing marker between
-a data net that the fix stage routed again and a clock trunk net on the
-wide rule, which the router did not count (**miss**, a new one; top_views_1
-passed routing). Slack (setup +5.9 ps at SS, hold +0.6 ps at FF), clocks
-(port skew 31.3 ps against 50 ps, clock-pin slew 44.6 ps at TT against
-60 ps), LVS, DRC, IR (1.47% on VSS) and the rest pass. top_views_1's own
-run (OPEN on levels and electrical) is kept in build/signoff/csi_top_views1.
-
-A finer line-up of the tiles' clocks, by the drives of each tile's pin
-buffer and of the buffers ahead of it in the clock stage and again on the
-extracted wires in the ECO stage, ran as top_views_2 (commits 6a64ad8 and
-4de0f3d). It brought every tile within 5.4 ps of the top registers' mean on
-the extracted wires, but its ECO stage stopped on a routing congestion
-error after the tile step had overwritten the stage's record of every
-cell's place, so that no cell was held during legalisation. Main takes
-both commits back (7896ba1), so that `make` builds the hand-off above; the
-rerun of that ECO stage with the one name changed is open.
+The top's layout is top_views_2 (`runs/top_views2_aa6592a.rst`): the tile
+views of commit 9b31127 and top_views_1's placement (`runs/top_views_9b31127.rst`),
+then the clock stage that lines each tile up by the drives of its pin buffer
+and of the buffers ahead of it, the ECO stage that lines the tiles up again
+on the extracted wires (every tile within -1.3 to +5.4 ps of the top
+registers' mean at SS), the fix stage, which now routes with the clock
+trunk rule's spacing raised to the LEF's 72 nm beside wide wires and may
+swap a clock gate on a failing path to SLVT, and a new skew stage, which
+swaps a useful-skew buffer to SLVT where its port registers lie over 45 ps
+after clk's mean. Its whole sign-off run (signoff 1.6d, `runs/signoff.csv`,
+build/signoff/csi_top) ends **SIGNOFF OPEN with 28 checks passed and levels
+the only open check**, which waits on the tile's own OPEN run. Slack (setup
++1.3 ps at SS, hold +2.3 ps at SS and +5.8 ps at FF), clocks (port skew
+46.1 ps against 50 ps, clock-pin slew 40.4 ps at TT against 60 ps),
+routing, electrical (worst slew 282.7 ps at SS against 320 ps), LVS, DRC,
+IR (1.46% on VSS) and the rest pass. The former hand-off top_fix_6
+(`runs/top_fix_1448ea8.rst`) failed routing on one M6 spacing marker; its
+run is kept in build/signoff/csi_top_fix6.
 
 The project's own timing checks on the hand-off (`doc/checks.rst`, section
-Last results; build/timing_views1s): the tile views differ from flat timing
-by up to 11.9 ps at SS and 5.6 ps at FF, with 32 checks over 10 ps (scan
-and status pins at SS, each in both modes), against 58.5 ps and 16,148
-checks on top_eco_9 with the former views. Flat setup is met at every
-corner (+6.1 ps at SS), but flat hold misses by 4.3 ps at SS on one scan
-input into the first flop of the top's chain 4, and the skew across the
-hierarchy is 110.8 ps at SS against 100 ps (81.0 ps on top_eco_9): one
-buffer ahead of a tile's pin adds about 45 ps, so tiles 4 and 5 stay 19 ps
-before the clock stage's aim and tiles 6 and 7 end 21 ps after it. Scan
-shift passes through the top's six chains and the tile's four, and so do
-the four-state simulation and the control block's proof. The physical
-targets pass except the tile's utilization (61.7% against 58%): top SLVT
-16.2%, the top's drop 1.471% against its 1.5% and the sum 1.747% against
-2%.
+Last results; build/timing_v2s): flat timing passes at every corner and
+mode (setup +11.4 ps and hold +2.3 ps at SS, hold +5.8 ps at FF), and so
+does the clock check, with 87.9 ps of skew across the hierarchy at SS
+against 100 ps (110.8 ps on top_fix_6) and latency up to 542.4 ps. The tile
+views differ from flat timing by up to 21.3 ps, on hold at `u_tile_7`'s scan
+outputs at SS, with 36 checks over 10 ps (**miss**; 11.9 ps and 32 on
+top_fix_6). Scan shift passes through the top's six chains and the tile's
+four, and so do the four-state simulation and the control block's proof.
+The physical targets pass except the tile's utilization (61.7% against
+58%): top SLVT 17.0%, the top's drop 1.465% against its 1.5% and the sum
+1.741% against 2%.
 
 The RTL is frozen. From here on an RTL change needs a reason from a report, a
 review or a failing test, and the commit names it. Since the freeze only the
@@ -122,16 +106,16 @@ limits state.
 | Tile clock insertion and skew | 350 ps, 80 ps | 216 to 268 ps mean at SS, spread 52 ps; signoff 249 ps latency, 52 ps skew | tile_route_2, signoff run |
 | Tile routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS pass | signoff run of `csi_tile` |
 | Tile static IR drop | 0.5% | 0.28% (1.9 mV) at 10.8 mW | signoff run of `csi_tile` |
-| Top setup at SS | no violation | +5.9 ps at sign-off on top_fix_6 (TT +130.9 ps, FF +190.2 ps; shift mode +6.9 ns); top_views_1 +6.1 ps, top_eco_9 +0.3 ps; flat across the hierarchy +6.1 ps at SS, met at every corner and mode (top_eco_9 -5.8 ps) | whole signoff runs of `csi_top` on top_fix_6, top_views_1 and top_eco_9; project flat timing (build/timing_views1s) |
-| Top hold | no violation | met at every corner and mode at sign-off (+0.6 ps at FF, +11.2 ps at TT, +4.2 ps at SS on top_fix_6); flat -4.3 ps at SS on one scan input into the top's chain 4 (**miss** of the project check), +0.6 ps at FF | whole signoff run of `csi_top` on top_fix_6; project flat timing (build/timing_views1s) |
-| Top clock insertion and skew | 595 ps, 100 ps | sign-off on top_fix_6: clk's registers at 464.0 ps mean at SS, skew 75.1 ps, port skew 31.3 ps against 50 ps, clock-pin slew 44.6 ps at most at TT against 60 ps, the AXI registers' mean at 468.9 ps; flat across the hierarchy: 38,576 flip-flops, latency up to 539.0 ps, skew 110.8 ps at SS (**miss**) and 61.0 ps at FF (top_eco_9: 81.0 ps, passed) | whole signoff run of `csi_top` and project clock check (build/timing_views1s) on top_fix_6 |
-| Top outline | near 4:1 | die 744.444 x 177.930 um, core 740.124 x 173.61 um (4.18:1), 65.8% used after routing (top_fix_6: 27,116 cells, 4,047.8 um2) | sign-off of top_fix_6 |
+| Top setup at SS | no violation | +1.3 ps at sign-off on top_skew_1 (TT +127.6 ps, FF +176.3 ps; shift mode +6.9 ns); top_fix_6 +5.9 ps, top_eco_9 +0.3 ps; flat across the hierarchy +11.4 ps at SS, met at every corner and mode | whole signoff runs of `csi_top` on top_skew_1, top_fix_6 and top_eco_9; project flat timing (build/timing_v2s) |
+| Top hold | no violation | met at every corner and mode at sign-off (+2.3 ps at SS, +10.2 ps at TT, +5.8 ps at FF on top_skew_1); flat +2.3 ps at SS and +5.8 ps at FF (top_fix_6: -4.3 ps at SS) | whole signoff run of `csi_top` on top_skew_1; project flat timing (build/timing_v2s) |
+| Top clock insertion and skew | 595 ps, 100 ps | sign-off on top_skew_1: clk's registers at 461.2 ps mean at SS, skew 84.0 ps, port skew 46.1 ps against 50 ps, clock-pin slew 40.4 ps at most at TT against 60 ps, the AXI registers' mean at 469.1 ps; flat across the hierarchy: 38,576 flip-flops, latency up to 542.4 ps, skew 87.9 ps at SS and 49.2 ps at FF (top_fix_6: 110.8 ps at SS) | whole signoff run of `csi_top` and project clock check (build/timing_v2s) on top_skew_1 |
+| Top outline | near 4:1 | die 744.444 x 177.930 um, core 740.124 x 173.61 um (4.18:1), 65.8% used after routing (top_skew_1: 27,133 cells, 4,042.7 um2) | sign-off of top_skew_1 |
 | Top global route overflow | none | 0 after the route stage and after hold repair | top_route_16, top_repair_4 |
-| Channels between tiles | at most 10 um | 5.98 to 6.03 um | project targets check on top_fix_6 |
-| SLVT share | at most 32% of cells | tile 20.4%, top 16.2% (4,406 of 27,116 cells) | project targets check on the routed tile and top_fix_6 |
-| Static IR drop, top and split | 1.5%, 2% in all | top 1.31% on VDD and 1.47% on VSS (10.3 mV), tile 0.28%, sum 1.75% | whole signoff runs of `csi_top` on top_fix_6 and `csi_tile` |
-| Timing models within 10 ps of flat | 10 ps | on top_fix_6: worst +11.9 ps at SS (setup at `u_tile_7/scan_out[3]`) and +5.6 ps at FF, 32 checks over 10 ps in the four sessions of 6,942 (**miss**; top_views_1 +11.5 ps, 24 over; top_eco_9 with the former views: +58.5 ps, 16,148 over) | project model-to-flat check (build/timing_views1s), `runs/top_fix_1448ea8.rst` |
-| Top routing, GDS, sign-off | clean | top_fix_6: routed to GDS with no router violation; LVS, DRC, IR and electrical (worst slew 285.5 ps at SS) pass; routing fails on one M6 spacing marker between a data net and a clock trunk net on the wide rule (**miss**); whole sign-off run SIGNOFF FAIL as run with 27 passed, OPEN with the routing row pending, open on levels (the tile's OPEN); top_views_1 OPEN on levels and electrical (16 pins at up to 333.7 ps) | whole signoff runs of `csi_top`, `runs/top_fix_1448ea8.rst` |
+| Channels between tiles | at most 10 um | 5.98 to 6.03 um | project targets check on top_skew_1 |
+| SLVT share | at most 32% of cells | tile 20.4%, top 17.0% (4,608 of 27,133 cells) | project targets check on the routed tile and top_skew_1 |
+| Static IR drop, top and split | 1.5%, 2% in all | top 1.37% on VDD and 1.46% on VSS (10.3 mV), tile 0.28%, sum 1.74% | whole signoff runs of `csi_top` on top_skew_1 and `csi_tile` |
+| Timing models within 10 ps of flat | 10 ps | on top_skew_1: worst +21.3 ps at SS (hold at `u_tile_7/scan_out[0]` and `[1]`) and -11.4 ps at FF, 36 checks over 10 ps in the four sessions of 6,942 (**miss**; top_fix_6 +11.9 ps, 32 over; top_eco_9 with the former views: +58.5 ps, 16,148 over) | project model-to-flat check (build/timing_v2s), `runs/top_views2_aa6592a.rst` |
+| Top routing, GDS, sign-off | clean | top_skew_1: routed to GDS with no router violation; routing, LVS, DRC, IR and electrical (worst slew 282.7 ps at SS) pass; whole sign-off run SIGNOFF OPEN with 28 passed, open only on levels (the tile's OPEN); top_fix_6 FAIL on one M6 spacing marker | whole signoff runs of `csi_top`, `runs/top_views2_aa6592a.rst` |
 
 The open items stand in `signoff/pending` with their figures, and the design
 review's status column gives the state of each finding.
@@ -152,7 +136,7 @@ It compares the locked limits, runs the model's tests and the case check, the
 sign-off design, bench, coverage and mutant checks, synthesis of both levels,
 the tile's flow through global placement, `signoff run --early` on both levels
 and the floorplan and scan target check. A trial of it on a clean clone took
-1,185 s (commit 203f491).
+1,276 s (commit 6921d42) on an idle machine.
 
 `make signoff` rebuilds both levels from the checkout to GDS and their views,
 runs `signoff run` on each level, then the project's own checks (scan shift
@@ -167,7 +151,7 @@ Other targets:
 |---|---|
 | `make tile-synth`, `tile-floorplan`, `tile-scan`, `tile-place`, `tile-cts`, `tile-groute`, `tile-route`, `tile-eco`, `tile-final` | the tile's stages, each rerun only when the content of its inputs changes |
 | `make tile-gds`, `tile-views`, `tile` | the tile's GDS, its abstract, Liberty at SS, TT and FF (one session a corner) and resolved SDC |
-| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-groute`, `top-repair`, `top-route`, `top-eco`, `top-fix`, `top-final`, `top-gds` | the top's stages on the tile's views; `top-repair` repairs hold on a snapshot of the global routes' parasitics before detailed routing, which starts within 60 ps of setup when the ECO stage follows; `top-eco` gives the bus register its useful skew and repairs on the extracted routed wires, and routes the whole top again from the new guides; `top-fix` sizes the driver of any net that the ECO's route left within 20 ps of the 320 ps slew limit, routes again around those drivers and any violation that the ECO's route left, and swaps cells on paths under 3 ps of setup slack to SLVT; the hand-off starts from the fix stage's database (`TOP_ECO=0` starts it from the routed one) |
+| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-groute`, `top-repair`, `top-route`, `top-eco`, `top-fix`, `top-skew`, `top-final`, `top-gds` | the top's stages on the tile's views; `top-repair` repairs hold on a snapshot of the global routes' parasitics before detailed routing, which starts within 60 ps of setup when the ECO stage follows; `top-eco` gives the bus register its useful skew and repairs on the extracted routed wires, and routes the whole top again from the new guides; `top-fix` sizes the driver of any net that the ECO's route left within 20 ps of the 320 ps slew limit, routes again around those drivers and any violation that the ECO's route left (with the trunk rule's spacing at the LEF's 72 nm), and swaps cells on paths under 3 ps of setup slack to SLVT, clock gates included; `top-skew` swaps a useful-skew buffer to SLVT where its port registers lie over 45 ps after clk's mean; the hand-off starts from the skew stage's database (`TOP_ECO=0` starts it from the routed one) |
 | `make bench`, `make mutants`, `make early` | sign-off checks by group |
 | `make project-checks-physical`, `make project-checks-timing` | the project's own checks |
 | `make model-test` | model tests and the check that `tests/cases` matches its generator |
