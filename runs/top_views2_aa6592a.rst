@@ -177,8 +177,8 @@ hierarchy went from 110.8 to 87.9 ps at SS, and flat hold from -4.3 to
 the views (461.3 against 460.6 ps; 451.5 against 463.3 ps on top_fix_6),
 so the port budgets count from nearly the same edge in both. The model to
 flat check got worse: its worst difference is now on ``u_tile_7``'s scan
-outputs, +21.3 ps at SS on hold, and 36 checks are over 10 ps. Which change
-of tile 7's clock path gives that gap was not looked into. Sign-off's
+outputs, +21.3 ps at SS on hold, and 36 checks are over 10 ps (see the
+last section). Sign-off's
 setup at SS is +1.3 ps, against +5.9 ps on top_fix_6; the worst paths run
 from ``ch_data`` into ``u_loader/ld_data``, whose port budget counts from
 the mean.
@@ -190,7 +190,12 @@ Not run and still open
 ======================
 
 - model_to_flat: 36 checks over 10 ps, the worst on ``u_tile_7``'s scan
-  outputs; the cause was not looked into.
+  outputs. The clock check reads each tile's latency from its clock pin at
+  267.9 to 275.2 ps at SS in the hierarchy, against 288.3 ps for the tile
+  alone, and the misses on the top's port paths (``u_tile_0``'s scan inputs
+  -11.9 ps, ``u_tile_7``'s scan outputs +21.3 ps, both on hold) have the
+  sign of a model that clocks the tile's flops later than flat timing does.
+  Which table of the views gives that was not looked into.
 - The clock stage still creates the trunk rule with 64 nm of spacing on M6
   and M7. Only the fix stage routes with 72 nm; the ECO and detailed route
   stages did not put a net at 64 nm beside a trunk wire on this run, but
