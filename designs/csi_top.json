@@ -72,7 +72,9 @@
       "+test=config_writes",
       "+test=extremes",
       "+test=line_of_sight",
-      "+test=skip_edge"
+      "+test=skip_edge",
+      "+test=single_pair",
+      "+test=reset_last_word"
     ]
   },
   "spec": "doc/spec.rst",

@@ -39,13 +39,13 @@ start them in the background::
      - Simulated, wall time
    * - ``workload``
      - as specified
-     - 88 us, 4.6 s
+     - 90 us, 2.8 s
    * - ``report_stall``
      - as specified
-     - 182 us, 8.2 s
+     - 182 us, 6.8 s
    * - ``resets``
      - as specified
-     - 110 us, 5.4 s
+     - 110 us, 4.0 s
    * - ``reset_cycles``
      - Each reset alone and both together, started at every ``clk`` cycle
        (0 to 15) from the first cycle of an AXI write of ``SKIP_FRACTION`` with
@@ -54,18 +54,39 @@ start them in the background::
      - 4 us, 0.2 s
    * - ``config_writes``
      - as specified
-     - 42 us, 1.6 s
+     - 42 us, 1.4 s
    * - ``extremes``
      - also streams the ``small_rows`` case at skip fraction 0xFFFF
-     - 169 us, 8.4 s
+     - 169 us, 7.2 s
    * - ``line_of_sight``
      - as specified
-     - 116 us, 4.3 s
+     - 116 us, 4.9 s
+   * - ``skip_edge``
+     - Streams the ``skip_edge`` case, with one pair just under and one just
+       over the skip threshold of fraction 0xA3D7 in every subband.
+     - 39 us, 1.5 s
+   * - ``single_pair``
+     - Streams the ``single_pair`` case at skip fraction 0, whose subbands
+       have rows 0 and 1 or rows 0 and 2 zero, so that each of the six sweeps
+       rotates only pair (2,3) or only pair (1,3). A subband that stops after
+       its first sweep changes 8 of the 35 report words.
+     - 44 us, 1.4 s
+   * - ``reset_last_word``
+     - Holds word 34 of a report with ``rpt_ready`` low, then drives ``rst_n``
+       low for 16 cycles and ``rpt_ready`` high after edge 0 (the first
+       ``clk`` edge that samples ``rst_n`` low). ``rpt_valid`` must be low in
+       the cycle after edge 0, no transfer may happen from edge 0 until the
+       reset ends, and the count in ``STATUS`` must equal the transfers with
+       ``rpt_last``, after the reset and after a following report.
+     - 75 us, 2.7 s
 
-The seven runs simulate 711 us and took 32.7 s of Verilator time in the
-sign-off bench on a loaded machine, against 668 us and 26.5 s for the six runs
-before ``reset_cycles`` and ``small_rows`` were added. The bench must stay
-under 40 s, because gate simulation and mutants repeat it many times.
+The ten runs simulate 870 us and took 32.9 s of Verilator time in one run of
+``tb/run_bench.sh`` on a loaded machine. The bench must stay under 40 s,
+because gate simulation and mutants repeat it many times.
+
+In every run the testbench also checks that ``ch_ready`` and ``rpt_valid``
+are low in every cycle from edge 0 of a core reset to the first edge that
+samples ``rst_n`` high.
 
 In ``reset_cycles`` the outcome of every access is checked against the
 section Resets of *Sacele-CSI ports and registers*. A write that meets only
@@ -159,8 +180,13 @@ well.
        beam.
    * - ``csi_tile_ctrl``, ``COEFF`` with no slot PROJECTED
      - The top sends ``COEFF`` only after the sixteenth EOS word, when both
-       slots of every tile are PROJECTED. The tile port allows it, but no
-       input of ``csi_top`` leads to it.
+       slots of every tile are PROJECTED, so no input of ``csi_top`` reaches
+       the drop of a ``COEFF``. The line that judges a ``COEFF`` is left out
+       with its taken arm, which every report covers. The tile testbench
+       drives the drop at every ``CMUL_COUNT``.
+   * - ``csi_tile_ctrl``, taken ``COEFF`` without a PROJECTED slot at idle
+     - This arm is reached only by a ``COEFF`` sampled at the edge that queues
+       the last COEF word, and the top sends one ``COEFF`` a report.
    * - ``csi_tile_ctrl``, ``csi_seq``, default arms
      - The state registers are reset to a coded state and loaded only with
        coded states (13 of 16 and 6 of 8 codes), so the default arms are a
@@ -390,9 +416,18 @@ Tile testbenches and open items
 
 ``tests/tile/run_tests.py`` runs every generated case on one tile at
 ``CMUL_COUNT`` 1, 2 and 3 and compares every chain word that the tile inserts
-with the model. It passed 43 of 43 checks with ``small_rows`` added (on tile
-6). The tiny-row subbands of ``small_rows`` sit on tiles 0 to 3, and these
-tiles also pass at all three values.
+with the model. Its own case ``late_pairs`` holds subbands at skip fraction 0
+whose only rotated pair in each of the six sweeps is (2,3) or (1,3). In the
+three ``late_coeff`` runs a ``COEFF`` arrives 300 cycles after slot 0 is FULL,
+while no slot is PROJECTED, and a second ``WIDEBAND_FREE`` follows 400 or
+3,400 cycles after FULL, or 1,000 cycles after slot 0 is normalized. No tile
+word may leave between the two commands, and both slots must then be projected
+and match the model. A tile run fails when no tile word arrives for 60,000
+cycles while words are due. You can point the runs at another RTL folder and
+build folder with ``make -C tests/tile RTL=<folder> BUILD=<folder>``. The
+runner passed 61 of 61 checks with the 11 generated cases in ``tests/cases``.
+The tiny-row subbands of ``small_rows`` sit on tiles 0 to 3, and these tiles
+also pass at all three values.
 
 Gate-level simulation (``gatesim``) passes at both levels from three random
 starts and all ones: the tile's whole sign-off run on RTL f00255d simulates

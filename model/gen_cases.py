@@ -131,6 +131,19 @@ def small_rows_report(rng):
     return subbands
 
 
+def single_pair_report(rng, amplitude=64.0):
+    """Random subbands with rows 0 and 1 zero, or rows 0 and 2 zero, so that at skip fraction 0 every sweep
+    rotates only pair (2, 3) or only pair (1, 3). Subbands s and s + 8 differ in kind, so every tile takes both.
+    Rows this small still change in the sweeps after the first, so a subband that stops early changes the report."""
+    subbands = []
+    for s in range(m.SUBBANDS):
+        zero = [0, 1] if (s + (s >> 3)) % 2 == 0 else [0, 2]
+        channel = amplitude * (rng.normal(size=(4, 32)) + 1j * rng.normal(size=(4, 32))) / np.sqrt(2)
+        channel[zero] = 0
+        subbands.append(to_int16(channel))
+    return subbands
+
+
 def skip_margin(row_i, row_j, f):
     """F2 * P - (C2 << 32) of two scaled complex rows; the pair is skipped when it is positive."""
     c_re, c_im, n_i, n_j = m.correlate((row_i.real, row_i.imag), (row_j.real, row_j.imag))
@@ -252,6 +265,11 @@ def case_list():
     cases.append(("skip_edge", "Pairs just under and just over the skip threshold of fraction 0xa3d7, "
                   "one of each in every subband",
                   [(skip_edge_report(rng, 0xA3D7), 0xA3D7)]))
+
+    rng = np.random.default_rng(111)
+    cases.append(("single_pair", "Subbands with rows 0 and 1 or rows 0 and 2 zero at skip fraction 0, so that "
+                  "each of the six sweeps rotates only pair (2, 3) or only pair (1, 3)",
+                  [(single_pair_report(rng), 0)]))
     return cases
 
 
@@ -321,6 +339,11 @@ def strongest_beam(result):
     return max(range(m.BEAMS), key=lambda b: (result.p0[b], -b))
 
 
+def rotations(slot):
+    """Sweep and rows of every rotated pair of one slot."""
+    return [(step.sweep, step.i, step.j) for step in slot.jacobi.log if not step.test.skip]
+
+
 def check_case(name, results):
     """Stop if a case does not show what it is named for."""
     first = results[0]
@@ -337,6 +360,9 @@ def check_case(name, results):
         and first.saturations["normalize"] > 0 and max(sweeps[0][4:8]) > 1,
         "skip_edge": lambda: all([step.test.skip for step in slot.jacobi.log[:2]] in ([False, True], [True, False])
                                  for slot in first.slots),
+        "single_pair": lambda: all(rotations(slot) in ([(k, 2, 3) for k in range(6)], [(k, 1, 3) for k in range(6)])
+                                   for slot in first.slots)
+        and len({rotations(slot)[0][1] for slot in first.slots}) == 2,
     }
     if name in expectations and not expectations[name]():
         raise SystemExit("case %s does not show its condition: sweeps %s" % (name, sweeps))

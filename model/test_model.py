@@ -214,6 +214,26 @@ def test_zero_row():
         check(gain > 0.99999, "rank-1 vector differs from the SVD")
 
 
+def test_single_pair_sweeps():
+    print("check: with two zero rows and skip fraction 0, each of the six sweeps rotates the one remaining pair")
+    rng = np.random.default_rng(21)
+    for zero_rows, pair in (((0, 1), (2, 3)), ((0, 2), (1, 3))):
+        for amplitude in (64, 3000):
+            channel = random_channel(rng, 4, amplitude)
+            channel[list(zero_rows)] = 0
+            scaled = m.scale_matrix(to_matrix(channel))
+            slot = m.process_slot(scaled, 0)
+            vectors, _ = svd_vectors(scaled)
+            rotated = [(step.sweep, step.i, step.j) for step in slot.jacobi.log if not step.test.skip]
+            zero = not slot.jacobi.matrix[:, list(zero_rows)].any()
+            gain = [alignment(vectors[layer], precoder(slot, layer)) for layer in range(2)]
+            pairs = sorted({(i, j) for _, i, j in rotated})
+            print("  rows %s zero, |h| %4d: sweeps %d, rotated %s, rows still zero %s, |v_svd^H w| %.7f %.7f"
+                  % (zero_rows, amplitude, slot.jacobi.sweeps, pairs, zero, *gain))
+            check(slot.jacobi.sweeps == 6 and rotated == [(k, *pair) for k in range(6)], "one rotation per sweep")
+            check(zero and min(gain) > 0.999, "zero rows changed or vectors differ from the SVD")
+
+
 def test_full_scale_rank1():
     print("check: full-scale rank-1 channels (components of 20000 and up) against the SVD, saturation count")
     rng = np.random.default_rng(15)

@@ -167,16 +167,21 @@ module csi_report (
         end
     end
 
-    // hold the word on the port until it is taken
+    // hold the word on the port until it is taken; the reset masks it, so that
+    // no word is transferred once the reset has been sampled
+    logic valid_q;
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            rpt_valid <= 1'b0;
+            valid_q <= 1'b0;
         end else if (fifo_pop) begin
-            rpt_valid <= 1'b1;
+            valid_q <= 1'b1;
         end else if (rpt_ready) begin
-            rpt_valid <= 1'b0;
+            valid_q <= 1'b0;
         end
     end
+
+    assign rpt_valid = valid_q & rst_n;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin

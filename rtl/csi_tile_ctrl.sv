@@ -272,6 +272,7 @@ module csi_tile_ctrl
                             pass_kind  <= PASS_ROT;
                             pass_row_x <= q_row_x;
                             pass_row_y <= q_row_y;
+                            rotated    <= 1'b1;
                         end
                         if (round != 2'd2) begin
                             round <= round + 2'd1;
@@ -421,9 +422,15 @@ module csi_tile_ctrl
             // Commands
             if (cmd_valid && cmd_op == 2'd1)
                 window_open <= 1'b1;
+            // A COEFF is judged at the edge that samples it: taken while a slot is
+            // PROJECTED, otherwise dropped, closing the window at once
             if (cmd_valid && cmd_op == 2'd2) begin
-                coeff_pending <= 1'b1;
-                coeff_beam    <= cmd_data;
+                if (slot_state[0] == PROJECTED || slot_state[1] == PROJECTED) begin
+                    coeff_pending <= 1'b1;
+                    coeff_beam    <= cmd_data;
+                end else begin
+                    window_open   <= 1'b0;
+                end
             end
 
             // Status lags the slot state by one cycle, which only delays a reload

@@ -113,7 +113,12 @@ reason = "only CMUL_COUNT 3 has a coefficient group that runs past the fourth co
 [[coverage.exclude]]
 module = "csi_tile_ctrl"
 text = ["end else if (coeff_pending) begin"]
-reason = "csi_top sends COEFF only after the sixteenth EOS word, when both slots of every tile are PROJECTED, so a COEFF never finds no slot to send"
+reason = "a taken COEFF finds no slot PROJECTED at the idle step only when it is sampled at the edge that queues the last COEF word; csi_top sends one COEFF a report, after the sixteenth EOS word, so it never meets that edge"
+
+[[coverage.exclude]]
+module = "csi_tile_ctrl"
+text = ["if (slot_state[0] == PROJECTED || slot_state[1] == PROJECTED) begin"]
+reason = "csi_top sends COEFF only after the sixteenth EOS word, when both slots of every tile are PROJECTED, so the drop arm of a COEFF is never reached from the top; the tile testbench drives it at every CMUL_COUNT, and the taken arm on the same line is covered by every report"
 
 [[coverage.exclude]]
 module = "csi_tile_ctrl"

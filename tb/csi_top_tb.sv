@@ -366,12 +366,16 @@ module csi_top_tb;
   end
 
   // Reset monitors
+  int reset_transfers = 0;
+
   always @(posedge clk) begin
     core_low <= rst_n ? 0 : core_low + 1;
     if (checking && core_low >= 1 && ch_ready)
       fail($sformatf("ch_ready high after %0d clk edges of core reset", core_low));
-    if (checking && core_low >= 2 && rpt_valid)
+    if (checking && core_low >= 1 && rpt_valid)
       fail($sformatf("rpt_valid high after %0d clk edges of core reset", core_low));
+    if (checking && (!rst_n || core_low >= 1) && rpt_valid && rpt_ready)
+      reset_transfers <= reset_transfers + 1;
   end
 
   // AXI slave monitor
@@ -1201,6 +1205,61 @@ module csi_top_tb;
     check_idle_status();
   endtask
 
+  // Hold the last word of a report, then reset the core with rpt_ready high from the cycle after edge 0.
+  // The word must not be transferred, and STATUS must count exactly the transfers with rpt_last.
+  task automatic test_reset_last_word();
+    int first;
+    int report;
+    int position;
+
+    load_case("back_to_back", first);
+    report = first + 1;
+    both_resets(-1);
+    checking = 1'b1;
+    check_skip();
+    check_idle_status();
+
+    // Hold word 34 of the first report on the port
+    report_hold_last = 1'b1;
+    send_report(report);
+    position = start_count - 1;
+    while (!(expect_head == position && expect_word == Words - 1 && rpt_valid))
+      @(negedge clk);
+    wait_clk(2 + $urandom_range(3));
+    if (!rpt_valid || !rpt_last || rpt_ready)
+      fail($sformatf("last word not held before the reset (valid %0d last %0d ready %0d)",
+                     rpt_valid, rpt_last, rpt_ready));
+
+    // Drive rst_n low for edge 0 and rpt_ready high after it
+    $display("csi_top_tb: core reset with the last word held at cycle %0d", cycle);
+    report_force = 1'b1;
+    fork
+      core_reset(-1);
+      begin
+        @(posedge clk);
+        @(negedge clk);
+        if (rpt_valid)
+          fail("rpt_valid high in the cycle after edge 0 of the core reset");
+        @(negedge clk);
+        if (!rpt_ready)
+          fail("rpt_ready not driven high after edge 0 of the core reset");
+      end
+    join
+    report_force = 1'b0;
+    report_hold_last = 1'b0;
+    if (reset_transfers != 0)
+      fail($sformatf("%0d transfer(s) on rpt_ from edge 0 of the core reset", reset_transfers));
+    $display("csi_top_tb: %0d transfer(s) with rpt_last before the reset ended", last_count);
+
+    // Count the reports after the reset
+    check_idle_status();
+    send_report(report);
+    wait_channel();
+    wait_reports();
+    $display("csi_top_tb: %0d transfer(s) with rpt_last after the following report", last_count);
+    check_idle_status();
+  endtask
+
   // Sequence
   initial begin
     string names [$];
@@ -1240,6 +1299,14 @@ module csi_top_tb;
         gaps = 5;
       end
       "skip_edge": seed = 10;
+      "single_pair": begin
+        seed = 11;
+        gaps = 5;
+      end
+      "reset_last_word": begin
+        seed = 12;
+        stall = 20;
+      end
       default: seed = 1;
     endcase
     void'($value$plusargs("seed=%d", seed));
@@ -1297,6 +1364,15 @@ module csi_top_tb;
         watchdog_cycles = 150000;
         names = '{"skip_edge"};
         test_cases(names, "");
+      end
+      "single_pair": begin
+        watchdog_cycles = 200000;
+        names = '{"single_pair"};
+        test_cases(names, "");
+      end
+      "reset_last_word": begin
+        watchdog_cycles = 150000;
+        test_reset_last_word();
       end
       default:
         fail($sformatf("unknown test %s", test_name));

@@ -48,6 +48,10 @@ def special_matrix(rng, kind):
         rows = rng.choice(4, size=2, replace=False)
         matrix[:, rows] = 0
         return matrix
+    if kind in ("zero_rows_0_1", "zero_rows_0_2"):
+        matrix = random_matrix(rng, 8000.0)
+        matrix[:, [0, int(kind[-1])]] = 0
+        return matrix
     if kind == "orthogonal":
         n = np.arange(32)
         rows = [np.exp(2j * np.pi * k * n / 32) for k in (0, 3, 7, 11)]
@@ -72,6 +76,7 @@ def main():
     parser.add_argument("--reports", type=int, default=2)
     parser.add_argument("--kinds", default="random")
     parser.add_argument("--fractions", default="256")
+    parser.add_argument("--sweeps", type=int, default=0, help="fail unless every subband runs this many sweeps in the model")
     args = parser.parse_args()
 
     rng = np.random.default_rng(args.seed)
@@ -110,6 +115,10 @@ def main():
     with open(os.path.join(args.out, "info.txt"), "w") as handle:
         handle.write("tile %d reports %d words %d sweeps %s\n" % (args.tile, args.reports, len(words), sweeps))
     print("case %s: tile %d, %d reports, %d words, sweeps %s" % (args.out, args.tile, args.reports, len(words), sweeps))
+
+    # Refuse a case that misses the sweep count it was made for
+    if args.sweeps and any(s != args.sweeps for s in sweeps):
+        raise SystemExit("case %s: a subband runs other than %d sweeps in the model" % (args.out, args.sweeps))
 
 
 if __name__ == "__main__":

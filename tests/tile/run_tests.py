@@ -22,14 +22,23 @@ VECTORS = {"solver": 4000, "norm": 1000, "rotate": 4000}
 
 # Hex digit of the first vector changed by the bad-input check: the skip flag, the first row rank, the last output
 CORRUPT_DIGIT = {"solver": -25, "norm": -80, "rotate": -3}
+# Name, seed, matrix kinds, skip fractions and the sweeps that every subband must run in the model (0 for any)
 OWN_CASES = [
-    ("random_mix", 11, "random,zero,rank1,zero_row,orthogonal,equal_rows", "256,0,65535"),
-    ("corners", 12, "weak,extreme,two_zero_rows,strong,weak,random", "0,4096,1"),
+    ("random_mix", 11, "random,zero,rank1,zero_row,orthogonal,equal_rows", "256,0,65535", 0),
+    ("corners", 12, "weak,extreme,two_zero_rows,strong,weak,random", "0,4096,1", 0),
+    ("late_pairs", 13, "zero_rows_0_1,zero_rows_0_2", "0", 6),
 ]
+
+# A COEFF this many cycles after slot 0 is FULL, then a WIDEBAND_FREE at each of these cycles after FULL, in slot 0's
+# sweeps, or for -1 after slot 0 is normalized
+EARLY_COEFF = 300
+REOPEN = [400, 3400, -1]
+
+RTL_DIR = os.path.join(ROOT, "rtl")
 
 
 def rtl(names):
-    return [os.path.join(ROOT, "rtl", name + ".sv") for name in names]
+    return [os.path.join(RTL_DIR, name + ".sv") for name in names]
 
 
 def run(command, log):
@@ -53,12 +62,12 @@ def verilate(top, sources, directory, params=()):
     return binary
 
 
-def verdict(text, label, results):
+def verdict(text, label, results, run_name=None):
     match = re.search(r"^(PASS|FAIL).*$", text, re.MULTILINE)
     line = match.group(0) if match else "FAIL %s: no verdict (crash or timeout)" % label
     if re.search(r"%Error|Assertion failed", text):
         line = "FAIL %s: assertion or simulator error" % label
-    print("  " + line, flush=True)
+    print("  " + line + (" (%s)" % run_name if run_name else ""), flush=True)
     results.append(line.startswith("PASS"))
     return line.startswith("PASS")
 
@@ -75,12 +84,16 @@ def corrupt(source, target, field_digit):
 
 
 def main():
+    global RTL_DIR
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "tile_rtl", "tests"))
+    parser.add_argument("--rtl", default=RTL_DIR, help="folder of the RTL sources")
     parser.add_argument("--cmul", default="1,2,3")
     parser.add_argument("--quick", action="store_true", help="CMUL_COUNT 2 only, fewer cases")
     parser.add_argument("--bad-input", action="store_true", help="check that every bench fails on a corrupted expectation")
     args = parser.parse_args()
+    RTL_DIR = os.path.abspath(args.rtl)
+    print("RTL from %s" % RTL_DIR, flush=True)
     os.makedirs(os.path.join(args.build, "cases"), exist_ok=True)
     cmul_values = [2] if args.quick else [int(c) for c in args.cmul.split(",")]
     results = []
@@ -123,13 +136,20 @@ def main():
 
     # Tile cases: own random and corner cases, then every generated case in tests/cases
     cases = []
-    for name, seed, kinds, fractions in OWN_CASES[:1] if args.quick else OWN_CASES:
+    for name, seed, kinds, fractions, sweeps in OWN_CASES[:1] if args.quick else OWN_CASES:
         out = os.path.join(args.build, "cases", name)
         code, text = run([sys.executable, os.path.join(HERE, "gen_tile_case.py"), "--out", out, "--seed", str(seed), "--reports", "3",
-                          "--tile", "3", "--kinds", kinds, "--fractions", fractions], out + ".log")
+                          "--tile", "3", "--kinds", kinds, "--fractions", fractions, "--sweeps", str(sweeps)], out + ".log")
         if code != 0:
             raise SystemExit("FAIL tile tests: case %s not generated" % name)
         cases.append((name, out, 3, 3))
+
+    # One report of six-sweep subbands for the dropped COEFF
+    late_coeff = os.path.join(args.build, "cases", "late_coeff")
+    code, text = run([sys.executable, os.path.join(HERE, "gen_tile_case.py"), "--out", late_coeff, "--seed", "14", "--reports", "1",
+                      "--tile", "5", "--kinds", "random", "--fractions", "0", "--sweeps", "6"], late_coeff + ".log")
+    if code != 0:
+        raise SystemExit("FAIL tile tests: case late_coeff not generated")
     generated = sorted(os.listdir(os.path.join(ROOT, "tests", "cases"))) if os.path.isdir(os.path.join(ROOT, "tests", "cases")) else []
     if not generated:
         raise SystemExit("FAIL tile tests: no generated cases in tests/cases")
@@ -150,7 +170,12 @@ def main():
         for n, (name, out, reports, tile) in enumerate(cases):
             plusargs = ["+case=" + out, "+reports=%d" % reports, "+tile=%d" % tile, "+seed=%d" % (n + 1)]
             code, text = run([binary] + plusargs, os.path.join(args.build, "tile_%d_%s.log" % (cmul, name)))
-            verdict(text, "tile %d case %s" % (tile, name), results)
+            verdict(text, "tile %d case %s" % (tile, name), results, "tile %d, %s" % (tile, name))
+        for reopen in REOPEN:
+            plusargs = ["+case=" + late_coeff, "+reports=1", "+tile=5", "+seed=%d" % reopen, "+early_coeff=%d" % EARLY_COEFF, "+reopen=%d" % reopen]
+            code, text = run([binary] + plusargs, os.path.join(args.build, "tile_%d_late_coeff_%d.log" % (cmul, reopen)))
+            when = "FULL + %d" % reopen if reopen >= 0 else "slot 0 normalized + 1000"
+            verdict(text, "tile 5 case late_coeff", results, "tile 5, late_coeff, window opened again at " + when)
         if args.bad_input:
             name, out, reports, tile = cases[0]
             bad = os.path.join(args.build, "cases", "bad_" + name)
@@ -188,7 +213,7 @@ def main():
         raise SystemExit("FAIL tile tests: Icarus did not build the bench")
     name, out, reports, tile = cases[0]
     code, text = run(["vvp", "-n", icarus, "+case=" + out, "+reports=1", "+tile=%d" % tile], icarus + ".run.log")
-    verdict(text, "Icarus tile %d case %s" % (tile, name), results)
+    verdict(text, "Icarus tile %d case %s" % (tile, name), results, "tile %d, %s" % (tile, name))
 
     passed = sum(results)
     if passed == len(results):

@@ -90,6 +90,11 @@ module tb_csi_tile;
     int          seed;
     int          chain_load;
     int          wideband_delay;
+    int          early_coeff;
+    int          reopen;
+    int          stall_limit;
+    int          full_at;
+    logic        window_shut = 1'b0;
     logic        chain_stop = 1'b0;
     logic [70:0] beat_table  [0:MAX_REPORTS*128-1];
     logic [47:0] param_table [0:MAX_REPORTS-1];
@@ -125,6 +130,11 @@ module tb_csi_tile;
                     if (errors < 10)
                         $display("FAIL cycle %0d: word %0d is %020x, model %020x", cycle, own_seen, chain_out_data, word_table[own_seen]);
                 end
+                if (window_shut) begin
+                    errors <= errors + 1;
+                    if (errors < 10)
+                        $display("FAIL cycle %0d: word %0d while the window is closed", cycle, own_seen);
+                end
                 own_seen <= own_seen + 1;
                 report_of_word = own_seen / 530;
                 if (chain_out_data[79:78] == 2'd2)
@@ -132,6 +142,24 @@ module tb_csi_tile;
                 if (chain_out_data[79:78] == 2'd3)
                     coef_seen[report_of_word] <= coef_seen[report_of_word] + 1;
             end
+        end
+    end
+
+    // Fail a run in which no tile word comes for stall_limit cycles while words are due
+    logic words_due = 1'b0;
+    int   own_before = 0;
+    int   stall_cycles = 0;
+
+    always @(posedge clk) begin
+        own_before <= own_seen;
+        if (!words_due || own_seen != own_before)
+            stall_cycles <= 0;
+        else
+            stall_cycles <= stall_cycles + 1;
+        if (stall_cycles == stall_limit) begin
+            $display("FAIL tile bench CMUL_COUNT %0d: no tile word for %0d cycles at cycle %0d, %0d of %0d words", CMUL_COUNT, stall_limit,
+                     cycle, own_seen, word_count);
+            $finish;
         end
     end
 
@@ -244,6 +272,12 @@ module tb_csi_tile;
             tile = 3'(tile_number);
         if (!$value$plusargs("wideband_delay=%d", wideband_delay))
             wideband_delay = -1;
+        if (!$value$plusargs("early_coeff=%d", early_coeff))
+            early_coeff = -1;
+        if (!$value$plusargs("reopen=%d", reopen))
+            reopen = 3000;
+        if (!$value$plusargs("stall_limit=%d", stall_limit))
+            stall_limit = 60000;
         if (!$value$plusargs("chain_load=%d", chain_load))
             chain_load = 30;
         void'($value$plusargs("debug=%d", debug));
@@ -275,17 +309,59 @@ module tb_csi_tile;
         for (int r = 0; r < reports; r++) begin
             cfg_skip_fraction = param_table[r][47:32];
             $display("report %0d: skip fraction 0x%04x, loading at cycle %0d", r, cfg_skip_fraction, cycle);
-            fork
-                begin
-                    load_slot(r, 0);
-                    load_slot(r, 1);
-                end
-                begin
-                    repeat ((wideband_delay < 0) ? $urandom_range(3000) : wideband_delay) @(posedge clk);
-                    command(2'd1, 32'd0);
-                    $display("report %0d: wideband free at cycle %0d", r, cycle);
-                end
-            join
+            if (early_coeff < 0) begin
+                fork
+                    begin
+                        load_slot(r, 0);
+                        load_slot(r, 1);
+                    end
+                    begin
+                        repeat ((wideband_delay < 0) ? $urandom_range(3000) : wideband_delay) @(posedge clk);
+                        command(2'd1, 32'd0);
+                        $display("report %0d: wideband free at cycle %0d", r, cycle);
+                    end
+                join
+            end else begin
+                // Open the window, drop a COEFF in slot 0's sweeps, then open the window again at
+                // reopen cycles after slot 0 is FULL, or with a negative reopen 1000 cycles after
+                // slot 0 is normalized
+                command(2'd1, 32'd0);
+                $display("report %0d: wideband free at cycle %0d", r, cycle);
+                fork
+                    begin
+                        load_slot(r, 0);
+                        load_slot(r, 1);
+                    end
+                    begin
+                        while (!(dut.u_ctrl.beat_last_written && !dut.u_ctrl.beat_last_slot))
+                            @(posedge clk);
+                        full_at = cycle;
+                        repeat (early_coeff - 1) @(posedge clk);
+                        command(2'd2, param_table[r][31:0] ^ 32'h0101_0101);
+                        window_shut = 1'b1;
+                        $display("report %0d: COEFF with no slot PROJECTED at cycle %0d, %0d cycles after slot 0 FULL", r, cycle, cycle - full_at);
+                        if (dut.u_ctrl.slot_state[0] != 3'd3 || dut.u_ctrl.slot_state[1] == 3'd6) begin
+                            errors++;
+                            $display("FAIL cycle %0d: slot 0 is not in its sweeps or slot 1 is PROJECTED at the COEFF", cycle);
+                        end
+                        if (reopen >= 0) begin
+                            repeat (reopen - (cycle - full_at) - 1) @(posedge clk);
+                        end else begin
+                            while (dut.u_ctrl.slot_state[0] != 3'd4)
+                                @(posedge clk);
+                            repeat (1000) @(posedge clk);
+                        end
+                        window_shut = 1'b0;
+                        command(2'd1, 32'd0);
+                        $display("report %0d: wideband free again at cycle %0d, %0d cycles after slot 0 FULL", r, cycle, cycle - full_at);
+                        if (dut.u_ctrl.slot_state[0] != ((reopen >= 0) ? 3'd3 : 3'd4)) begin
+                            errors++;
+                            $display("FAIL cycle %0d: slot 0 in state %0d at the second wideband free", cycle, dut.u_ctrl.slot_state[0]);
+                        end
+                    end
+                join
+            end
+            words_due = 1'b1;
             while (eos_seen[r] < 2)
                 @(posedge clk);
             repeat ($urandom_range(200)) @(posedge clk);
@@ -293,6 +369,7 @@ module tb_csi_tile;
             $display("report %0d: coefficients requested at cycle %0d", r, cycle);
             while (coef_seen[r] < 16)
                 @(posedge clk);
+            words_due = 1'b0;
             $display("report %0d: done at cycle %0d, %0d words checked", r, cycle, own_seen);
         end
 
