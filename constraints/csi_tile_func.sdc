@@ -66,8 +66,8 @@ set_input_delay {*}$outside -max 500 [get_ports {ld_* cmd_*}]
 set_input_delay {*}$outside -min 0 [get_ports {ld_* cmd_*}]
 
 # Status to the loader
-# The loader at the west end reads these in the same cycle as its own ready logic, so the tile
-# gives the flight back across the top and keeps 370 ps for a register on the south side.
+# The loader at the west end registers both before its ready logic reads them. The budget gives
+# 600 ps to the flight across the top and to that register's setup, which is more than they need.
 set_output_delay {*}$outside -max 600 [get_ports {sts_ld_hold sts_slot_free[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {sts_ld_hold sts_slot_free[*]}]
 
