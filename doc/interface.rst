@@ -145,8 +145,9 @@ two's complement value.
 Subband ``s`` is sent to tile ``s mod 8``, slot ``s >> 3``. ``ch_ready`` is
 low while the core is in reset, while the destination tile raises
 ``sts_ld_hold``, and at the first beat of a subband whose destination slot is
-not free. Once a subband has started, its tile takes all 64 beats, so a slot
-only stalls the port at a subband boundary.
+not free. ``ch_ready`` does not wait for ``ch_valid``. Once a subband has
+started, its tile takes all 64 beats, so a slot only stalls the port at a
+subband boundary.
 
 
 Registers
@@ -198,22 +199,28 @@ that response returns the new value.
 Busy is 1 while at least one report lies between the transfer of its first
 beat on ``ch_`` and the transfer of its word with ``rpt_last``. The count
 increases by one at every transfer with ``rpt_last``. ``STATUS`` reaches the
-AXI domain through the clock crossing and can lag the ports by up to 4
-``axi_aclk`` cycles.
+AXI domain through the clock crossing. A ``STATUS`` read returns a busy bit
+and a count that the ports each showed at some ``clk`` edge within the 4
+``axi_aclk`` cycles before the edge that accepts its read address, and the two
+can come from different edges.
 
 Configuration latch
 -------------------
 
-A report uses the skip fraction that ``SKIP_FRACTION`` holds when its first
-beat is sent to tile 0 slot 0, a few cycles after that beat's transfer on
-``ch_`` and at the latest before the transfer of beat 64. Seen from the ports:
+A report uses the skip fraction that ``SKIP_FRACTION`` holds just before the
+``clk`` edge that transfers its first beat on ``ch_``. The loader accepts that
+beat only while tile 0 slot 0 is free. Seen from the ports:
 
 * a write whose response was issued before the transfer of a report's first
   beat applies to that report,
 * a write whose address and data are accepted after the transfer of the
   report's beat 64 applies from the next report,
 * a write in between applies to that report or to the next one, and the
-  testbench accepts both.
+  testbench accepts both,
+* an AXI reset first sampled at least two ``axi_aclk`` cycles before the
+  transfer of a report's first beat gives that report 0x0100, one first
+  sampled after the transfer of beat 64 applies from the next report, and one
+  in between applies to either.
 
 A write that comes during a report therefore never changes that report.
 
@@ -338,7 +345,9 @@ enable driven in cycle t is sampled by the SRAM at edge t + 1 and by the top's
 read register at edge t + 2, so ``mem_rdata`` holds the word in cycle t + 2.
 Read data stays until the next read. A write driven in cycle t is written at
 edge t + 1 with every mask bit set. Slot k of the tile uses words ``64k`` to
-``64k + 63``.
+``64k + 63``. A rotation writes both rows of the pair in full. The
+normalization writes each of the two normalized rows in full, except a row
+with N = 0, which it does not write.
 
 Loader bus
 ----------
@@ -397,11 +406,21 @@ Commands
 
 A command is valid for one cycle. For every report the top sends one
 ``WIDEBAND_FREE`` (after the clear of the 256x64, with a report buffer free)
-and, after the sixteenth EOS word, one ``COEFF``. The window stays open until
-the tile has queued its last COEF word. A slot is projected only while the
-window is open, and Jacobi and normalization can run before it opens. A
-``COEFF`` that finds no slot PROJECTED is dropped and closes the window. A
-``WIDEBAND_FREE`` while the window is open has no effect.
+and, after the sixteenth EOS word, one ``COEFF``. A slot is projected only
+while the window is open, and Jacobi and normalization can run before it
+opens. A ``WIDEBAND_FREE`` while the window is open has no effect.
+
+A ``COEFF`` is judged at the ``clk`` edge that samples it on ``cmd_``. It is
+taken if a slot is PROJECTED at that edge, and the window then stays open
+until the tile has queued its last COEF word. Otherwise the ``COEFF`` is
+dropped and closes the window at once, so a ``WIDEBAND_FREE`` after it opens
+the window again. The tile starts on a taken ``COEFF`` when it has ended its
+task in progress (the sweeps and normalization of a slot, or a projection up
+to its EOS word). It then sends the COEF words of every slot that is
+PROJECTED, slot 0 first. A projection in progress at the ``COEFF`` runs to its
+EOS word in either case. After a taken ``COEFF`` that slot is PROJECTED by
+the time the COEF words start, so it gets COEF words too, and after a dropped
+one it stays PROJECTED for a later ``COEFF``.
 
 Chain word
 ----------
@@ -515,24 +534,34 @@ registers. No port accepts a transfer while the logic behind it is in reset.
 
 Core reset alone
    The tiles, loader, chain, accumulator, sequencer, quantizer and report
-   return to idle. A report in progress is abandoned, ``rpt_valid`` falls at
-   the second ``clk`` edge after ``rst_n`` is sampled low, ``ch_ready`` at the
-   first,
-   and beats accepted before the reset are discarded, so the next beat after
-   the reset must be beat 0 of a new report. After the reset the top clears
-   all 256 words of the 256x64 before the first ``WIDEBAND_FREE``. ``ch_``
-   can take beats during the clear. The AXI registers keep their values,
-   and busy reads 0 once the reset is seen. ``awready``, ``wready`` and
-   ``arready`` stay low while the core is in reset and for the cycles its
-   registered copy takes to follow. A transfer whose address was accepted
-   before the core reset completes normally.
+   return to idle, and a report in progress is abandoned. Count the ``clk``
+   edges from the first one that samples ``rst_n`` low as edge 0.
+   ``ch_ready`` and ``rpt_valid`` are low from just after edge 0, so ``ch_``
+   and ``rpt_`` can still make a transfer at edge 0 but none at edge 1 or
+   later until the reset ends. Beats accepted up to edge 0 are discarded, so
+   the next beat after the reset must be beat 0 of a new report. The AXI slave
+   can still accept a request at the first ``axi_aclk`` edge after edge 0, and
+   every write or read whose address is accepted at that edge or earlier
+   completes normally.
+
+   Count the ``clk`` edges from the first one that samples ``rst_n`` high as
+   edge 0 in the same way. ``ch_ready`` rises just after edge 2, so the first
+   beat can be transferred at edge 3, and ``rpt_valid`` stays low until the
+   first word of a new report. The AXI slave accepts requests again from the
+   third ``axi_aclk`` edge after edge 0, and ``awready``, ``wready`` and
+   ``arready`` stay low until then. After the reset the top clears all 256
+   words of the 256x64 before the first ``WIDEBAND_FREE``. ``ch_`` can take
+   beats during the clear. The AXI registers keep their values, and busy reads
+   0 once the reset is seen.
 
 AXI reset alone
    The registers return to their reset values (``SKIP_FRACTION`` = 0x0100,
    report count 0), and transfers in progress are dropped without a response.
    The core continues its report with the configuration it latched, and the
-   next report latches whatever ``SKIP_FRACTION`` then holds. A report that
-   ends while the AXI reset is asserted is not counted.
+   next report latches whatever ``SKIP_FRACTION`` then holds. A report whose
+   word with ``rpt_last`` is transferred before the first ``axi_aclk`` edge
+   that samples ``axi_aresetn`` high is not counted, and one transferred at
+   that edge or later is.
 
 Both resets
    Every part of the block returns to its reset state, as after power-up,

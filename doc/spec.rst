@@ -1040,11 +1040,12 @@ Projection hold
    projection, a burst is one group per tile.
 
 Configuration latch
-   The skip fraction is copied to the core-side configuration register when
-   the first beat of a report is sent to tile 0 slot 0. That slot must be free
-   to take the beat, so every Jacobi pair of the previous report has ended. A
-   latch at the loader's input would let beat 0 of the next report change the
-   fraction of the report in progress.
+   The loader copies the skip fraction to the core-side configuration register
+   at the transfer of a report's first beat on ``ch_``, and it accepts that
+   beat only while tile 0 slot 0 is free. The slot is freed only after its
+   COEF words, which follow the sixteenth EOS word of the previous report, so
+   every Jacobi pair of that report has ended and the copy never changes the
+   fraction of a report in progress.
 
 Wideband clear after reset
    After every core reset the top clears all 256 words of the 256x64 before
@@ -1107,7 +1108,7 @@ queue is full. The
 top developer tests in ``tests/top`` flood the chain once to show that this
 check fires.
 
-Sign-off runs the seven testbench runs below at ``CMUL_COUNT`` 1. The testbench
+Sign-off runs the ten testbench runs below at ``CMUL_COUNT`` 1. The testbench
 still accepts ``back_to_back`` and ``six_sweeps`` as runs of their own.
 
 .. list-table:: Testbench runs
@@ -1149,6 +1150,17 @@ still accepts ``back_to_back`` and ``six_sweeps`` as runs of their own.
    * - ``line_of_sight``
      - One off-broadside beam in all 16 subbands. The matched group and beams
        must be reported.
+   * - ``skip_edge``
+     - In every subband one pair lies just under and one just over the skip
+       threshold of fraction 0xA3D7.
+   * - ``single_pair``
+     - Subbands at skip fraction 0 whose rows 0 and 1, or rows 0 and 2, are
+       zero, so that each of the six sweeps rotates only pair (2,3) or only
+       pair (1,3).
+   * - ``reset_last_word``
+     - A core reset while the word with ``rpt_last`` waits on ``rpt_ready``.
+       No transfer may follow edge 0 of the reset, and ``STATUS`` must count
+       exactly the transfers with ``rpt_last``.
 
 The model tests compare the normalized rows with ``numpy.linalg.svd`` on rank-1
 and random subbands at several input scales, check ``|H w|`` of the reported
