@@ -40,6 +40,13 @@ and it exits nonzero on a miss. A missing tool, netlist, database, report or
 report figure, a crash or a time-out is a ``FAIL``, never a pass or a skip.
 The scan simulations use at most two threads.
 
+``make signoff`` also runs ``make project-checks-timing``, which times the top
+and its eight tiles flat, compares the top's timing on the tile's Liberty views
+with that flat timing at every tile pin, and measures the clock trees across
+the hierarchy. Flat timing and the clock trees are judged at SS and FF, and the
+views are compared with flat timing at SS, TT and FF. These checks are
+described in Timing across the hierarchy.
+
 
 Scan shift
 ==========
@@ -438,6 +445,9 @@ Each check was run once on a bad input and failed as shown.
 
 Last results
 ============
+
+Every ``make project-checks-timing`` run below compared the tile views with
+flat timing at SS and FF only. No run has made the comparison at TT yet.
 
 On the hand-off top_skew_1, top_views_2 through the fix stage of commit
 d6e155e and the skew stage of commit aa6592a

@@ -27,14 +27,18 @@ both levels are built. You can run each one alone:
    * - ``make flat-timing``
      - four flat sessions (SS and FF, ``func`` and ``shift``), then the verdict
    * - ``make model-to-flat``
-     - the four flat sessions and four sessions of the top on the tile views
+     - six flat sessions (SS, TT and FF, ``func`` and ``shift``) and six
+       sessions of the top on the tile views, then the verdict
    * - ``make clock-check``
-     - four sessions of the tile alone and the four flat sessions
+     - four sessions of the tile alone and the four flat sessions at SS and FF
    * - ``make clock-check-tile``
      - the tile alone only, for a tile that has a clock tree but no routing yet
    * - ``make project-checks-timing``
-     - all twelve sessions once, then all three verdicts, each judged even
+     - all sixteen sessions once, then all three verdicts, each judged even
        when another fails
+
+The flat sessions at TT serve as the reference for the tile's typical view
+only. The flat timing and clock verdicts judge SS and FF.
 
 Every session prints its progress and writes its results and log under
 ``build/timing``, and every verdict ends with a ``PASS`` or ``FAIL`` line and
@@ -56,16 +60,29 @@ By default the scripts read the final databases' products:
      - ``build/csi_top/final/csi_top.v``
    * - ``TIMING_TILE_NETLIST``
      - ``build/csi_tile/final/csi_tile.v``
-   * - ``TIMING_TOP_SPEF_slow``, ``_fast``
-     - ``build/csi_top/final/csi_top_slow.spef``, ``csi_top_fast.spef``, or
-       ``csi_top.spef`` for both
-   * - ``TIMING_TILE_SPEF_slow``, ``_fast``
-     - ``build/csi_tile/final/csi_tile_slow.spef``, ``csi_tile_fast.spef``, or
-       ``csi_tile.spef`` for both
-   * - ``TIMING_TILE_LIBRARY_slow``, ``_fast``
-     - ``build/csi_tile/views/csi_tile_slow.lib``, ``csi_tile_fast.lib``
+   * - ``TIMING_TOP_SPEF_slow``, ``_typical``, ``_fast``
+     - ``build/csi_top/final/csi_top_CORNER.spef``, or ``csi_top.spef`` for
+       every corner
+   * - ``TIMING_TILE_SPEF_slow``, ``_typical``, ``_fast``
+     - ``build/csi_tile/final/csi_tile_CORNER.spef``, or ``csi_tile.spef`` for
+       every corner
+   * - ``TIMING_TILE_LIBRARY_slow``, ``_typical``, ``_fast``
+     - ``build/csi_tile/views/csi_tile_CORNER.lib``
+   * - ``TIMING_TILE_EARLY_LIBRARY_slow``, ``_typical``, ``_fast``
+     - ``build/csi_tile/views/csi_tile_CORNER_early.lib`` where it exists,
+       otherwise none
    * - ``TIMING_BUILD``
      - ``build/timing``
+
+CORNER is ``slow``, ``typical`` or ``fast``. ASAP7 has one set of extraction
+rules, so each level is extracted once. The top's final stage writes its
+parasitics three times under the names ``csi_top_slow.spef``,
+``csi_top_typical.spef`` and ``csi_top_fast.spef``. The tile's final stage
+writes ``csi_tile.spef`` alone, which every corner reads. A TT session
+therefore reads ``csi_top_typical.spef`` and ``csi_tile.spef``, the same
+parasitics as at SS and FF. The model session at TT reads
+``csi_tile_typical.lib`` and its early twin ``csi_tile_typical_early.lib``,
+which the views stage writes as it does for the other corners.
 
 Before extraction you can time any placed database with estimated wires.
 ``make timing-estimate ESTIMATE_DATABASE=X.odb ESTIMATE_OUT=build/timing/estimate/NAME``
@@ -92,7 +109,8 @@ refuses a looser value.
    * - Setup and hold slack, flat, SS and FF, both modes
      - 0 ps
      - ``flat-timing``
-   * - Slack on the tile views against flat, at every tile pin
+   * - Slack on the tile views against flat, at every tile pin, SS, TT and
+       FF, both modes
      - 10 ps either way
      - ``model-to-flat``
    * - Tile insertion delay from its clock pin
@@ -115,16 +133,17 @@ refuses a looser value.
 How each session reads the design
 =================================
 
-A session reads the standard cells of one corner (SS for ``slow``, FF for
-``fast``, the three flavours) and the SRAMs' typical view, which the SDCs
-derate. The flat session reads the tile netlist, then the top netlist, and
-links ``csi_top``. It fails unless the top holds exactly the copies
-``u_tile_0`` to ``u_tile_7``. It reads the top's SPEF first and then the tile's
-SPEF once for each copy with ``read_spef -path``. The order matters: a tile
-SPEF joins each boundary net to the top's part of it, whereas the top's SPEF
-read last would replace the tile's part. The session then fails on any net with
-a load that is not fully annotated. A net whose driver has no load (an unused
-input port) is not counted.
+A session reads the standard cells of one corner (SS for ``slow``, TT for
+``typical``, FF for ``fast``, the three flavours) and the SRAMs' typical view,
+which the SDCs derate by 10% at every corner, TT included. The flat session
+reads the tile netlist, then the top netlist, and links ``csi_top``. It fails
+unless the top holds exactly the copies ``u_tile_0`` to ``u_tile_7``. It reads
+the top's SPEF first and then the tile's SPEF once for each copy with
+``read_spef -path``. The order matters: a tile SPEF joins each boundary net to
+the top's part of it, whereas the top's SPEF read last would replace the tile's
+part. The session then fails on any net with a load that is not fully
+annotated. A net whose driver has no load (an unused input port) is not
+counted.
 
 The constraints are the project's SDCs of the mode, read as sign-off reads
 them: the clock tree is taken as built, clocks are propagated,
@@ -167,9 +186,12 @@ which the top ties to the same net (``ld_data[30]`` and ``[31]``, 31 ps)
 and merged the reconvergence credit of other launches (up to 60 ps at
 ``cmd_data`` hold), so 561 of the 6,942 checks at SS in ``func`` moved by
 more than 10 ps when the search replaced it (commit b7ebfc9). The verdict
-compares the two pin by pin. It fails where they differ by more than 10 ps,
-where a pin is timed in one run only, or where the two runs list different
-pins, and it prints the worst difference and its pin for each corner and mode.
+compares the two pin by pin at SS, TT and FF in both modes. It fails where
+they differ by more than 10 ps, where a pin is timed in one run only, or where
+the two runs list different pins. It also fails where the flat or model
+results of any of the six corners and modes are missing or incomplete, hold
+the results of another corner or mode, or lack a slack column. It prints the
+worst difference and its pin for each corner and mode.
 
 
 Clock trees
@@ -195,8 +217,12 @@ no limit.
 Results so far
 ==============
 
-The tile's final netlist and its extracted SPEF (one file, which serves both
-corners) passed the tile's own clock check, ``make clock-check-tile``:
+Every figure in this section, and in Sacele-CSI project checks, section Last
+results, is from SS and FF. No run has compared the typical view with flat
+timing yet.
+
+The tile's final netlist and its extracted SPEF (one file, which serves every
+corner) passed the tile's own clock check, ``make clock-check-tile``:
 
 .. list-table:: Tile alone, final layout (ps)
    :header-rows: 1
@@ -378,6 +404,25 @@ Each check was run once on a bad input and failed as shown.
        against itself passes.
    * - Tile views of ``run_estimate``
      - ``model to flat: FAIL``, worst +218.7 ps (see above)
+   * - Hand-made results of all six corners and modes within 4 ps, with the
+       TT ``func`` model results removed
+     - ``model to flat: FAIL no results in .../model/typical_func``. The same
+       results in full pass.
+   * - Hand-made results of SS and FF only
+     - ``model to flat: FAIL no results in .../flat/typical_func`` and
+       ``typical_shift``
+   * - Hand-made results with one TT ``shift`` hold slack 12.5 ps above flat
+     - ``model to flat: FAIL typical shift: hold slack at
+       u_tile_3/sts_slot_free is 22.4 ps on the model and 9.9 ps flat
+       (+12.5 ps)``
+   * - Hand-made results with SS ``func`` model results in the TT folder
+     - ``model to flat: FAIL .../model/typical_func holds results of slow func``
+   * - Hand-made TT ``pins.tsv`` without its ``hold`` column
+     - ``model to flat: FAIL .../model/typical_func/pins.tsv lacks the column
+       hold``
+   * - Model session at TT with its tile view missing
+     - the TT libraries are read, then ``Error: model.tcl, 13 missing input
+       .../csi_tile_typical.lib``
    * - Tile alone, first clock-tree database
      - ``clock: FAIL slow func: tile alone insertion delay 393.3 ps, limit 350 ps``
    * - Tile skew limit tightened to 50 ps (``--tile-skew 50``), rebuilt database
@@ -388,6 +433,5 @@ Each check was run once on a bad input and failed as shown.
    * - ``--tile-skew 90``
      - ``verdict.py: error: --tile-skew 90.0 is above the specification's 80.0``
 
-Not run yet: the flat, model and hierarchy clock checks on the top's routed
-and extracted database, which did not exist, and with it a passing flat or
-model-to-flat run.
+No model-to-flat run has passed yet, and none has compared the views with
+flat timing at TT.

@@ -5,23 +5,30 @@ TIMING_THREADS ?= 2
 # A flat session searches the worst path through each of its 3,584 tile pins, which takes
 # about 80 minutes of the session on two threads.
 TIMING_TIMEOUT ?= 10800
+# Flat timing and the clock trees are judged at SS and FF. The views are compared with flat
+# timing at TT as well, so the flat sessions also run there.
 TIMING_CORNERS := slow fast
+TIMING_MODEL_CORNERS := slow typical fast
 TIMING_MODES := func shift
 
 # Inputs, the final databases' by default
 TIMING_TOP_NETLIST ?= build/csi_top/final/csi_top.v
 TIMING_TILE_NETLIST ?= build/csi_tile/final/csi_tile.v
 # ASAP7 has one set of extraction rules, so a level that writes no SPEF of each corner's own
-# gives its single SPEF to both corners.
+# gives its single SPEF to every corner.
 timing_spef = $(or $(wildcard build/$(1)/final/$(1)_$(2).spef),build/$(1)/final/$(1).spef)
 TIMING_TOP_SPEF_slow ?= $(call timing_spef,csi_top,slow)
+TIMING_TOP_SPEF_typical ?= $(call timing_spef,csi_top,typical)
 TIMING_TOP_SPEF_fast ?= $(call timing_spef,csi_top,fast)
 TIMING_TILE_SPEF_slow ?= $(call timing_spef,csi_tile,slow)
+TIMING_TILE_SPEF_typical ?= $(call timing_spef,csi_tile,typical)
 TIMING_TILE_SPEF_fast ?= $(call timing_spef,csi_tile,fast)
 TIMING_TILE_LIBRARY_slow ?= build/csi_tile/views/csi_tile_slow.lib
+TIMING_TILE_LIBRARY_typical ?= build/csi_tile/views/csi_tile_typical.lib
 TIMING_TILE_LIBRARY_fast ?= build/csi_tile/views/csi_tile_fast.lib
 # Early twins of the views, for hold, where the views stage writes them
 TIMING_TILE_EARLY_LIBRARY_slow ?= $(wildcard build/csi_tile/views/csi_tile_slow_early.lib)
+TIMING_TILE_EARLY_LIBRARY_typical ?= $(wildcard build/csi_tile/views/csi_tile_typical_early.lib)
 TIMING_TILE_EARLY_LIBRARY_fast ?= $(wildcard build/csi_tile/views/csi_tile_fast_early.lib)
 
 # Another folder of SDCs, for trials only
@@ -31,6 +38,7 @@ TIMING_CONSTRAINTS ?=
 TIMING_LIMITS ?=
 
 TIMING_SESSIONS := $(foreach corner,$(TIMING_CORNERS),$(foreach mode,$(TIMING_MODES),$(corner)-$(mode)))
+TIMING_MODEL_SESSIONS := $(foreach corner,$(TIMING_MODEL_CORNERS),$(foreach mode,$(TIMING_MODES),$(corner)-$(mode)))
 timing_corner = $(word 1,$(subst -, ,$(1)))
 timing_mode = $(word 2,$(subst -, ,$(1)))
 
@@ -51,16 +59,16 @@ define timing_session
 endef
 
 # Flat sessions, top and tiles with their parasitics
-.PHONY: $(addprefix timing-flat-,$(TIMING_SESSIONS))
-$(addprefix timing-flat-,$(TIMING_SESSIONS)): timing-flat-%:
+.PHONY: $(addprefix timing-flat-,$(TIMING_MODEL_SESSIONS))
+$(addprefix timing-flat-,$(TIMING_MODEL_SESSIONS)): timing-flat-%:
 	$(call timing_session,flat.tcl,$(TIMING_BUILD)/flat/$(subst -,_,$*),\
 	    TIMING_CORNER=$(call timing_corner,$*) TIMING_MODE=$(call timing_mode,$*) \
 	    TOP_NETLIST=$(TIMING_TOP_NETLIST) TILE_NETLIST=$(TIMING_TILE_NETLIST) \
 	    TOP_SPEF=$(TIMING_TOP_SPEF_$(call timing_corner,$*)) TILE_SPEF=$(TIMING_TILE_SPEF_$(call timing_corner,$*)))
 
 # Model sessions, top on the tile's Liberty views
-.PHONY: $(addprefix timing-model-,$(TIMING_SESSIONS))
-$(addprefix timing-model-,$(TIMING_SESSIONS)): timing-model-%:
+.PHONY: $(addprefix timing-model-,$(TIMING_MODEL_SESSIONS))
+$(addprefix timing-model-,$(TIMING_MODEL_SESSIONS)): timing-model-%:
 	$(call timing_session,model.tcl,$(TIMING_BUILD)/model/$(subst -,_,$*),\
 	    TIMING_CORNER=$(call timing_corner,$*) TIMING_MODE=$(call timing_mode,$*) \
 	    TOP_NETLIST=$(TIMING_TOP_NETLIST) TOP_SPEF=$(TIMING_TOP_SPEF_$(call timing_corner,$*)) \
@@ -75,7 +83,8 @@ $(addprefix timing-tile-,$(TIMING_SESSIONS)): timing-tile-%:
 	    TILE_NETLIST=$(TIMING_TILE_NETLIST) TILE_SPEF=$(TIMING_TILE_SPEF_$(call timing_corner,$*)))
 
 TIMING_FLAT := $(addprefix timing-flat-,$(TIMING_SESSIONS))
-TIMING_MODEL := $(addprefix timing-model-,$(TIMING_SESSIONS))
+TIMING_FLAT_MODEL := $(addprefix timing-flat-,$(TIMING_MODEL_SESSIONS))
+TIMING_MODEL := $(addprefix timing-model-,$(TIMING_MODEL_SESSIONS))
 TIMING_TILE := $(addprefix timing-tile-,$(TIMING_SESSIONS))
 timing_verdict = python3 scripts/timing/verdict.py $(1) --build $(TIMING_BUILD) $(TIMING_LIMITS)
 
@@ -85,7 +94,7 @@ timing_verdict = python3 scripts/timing/verdict.py $(1) --build $(TIMING_BUILD) 
 flat-timing: $(TIMING_FLAT)
 	@$(call timing_verdict,flat)
 
-model-to-flat: $(TIMING_FLAT) $(TIMING_MODEL)
+model-to-flat: $(TIMING_FLAT_MODEL) $(TIMING_MODEL)
 	@$(call timing_verdict,model)
 
 clock-check: $(TIMING_TILE) $(TIMING_FLAT)
@@ -96,7 +105,7 @@ clock-check-tile: $(TIMING_TILE)
 	@$(call timing_verdict,clock) --only-tile
 
 # Every timing check, each judged even when another fails
-project-checks-timing: $(TIMING_TILE) $(TIMING_FLAT) $(TIMING_MODEL)
+project-checks-timing: $(TIMING_TILE) $(TIMING_FLAT_MODEL) $(TIMING_MODEL)
 	@status=0; \
 	$(call timing_verdict,flat) || status=1; \
 	$(call timing_verdict,model) || status=1; \

@@ -8,6 +8,7 @@ import sys
 from pathlib import Path
 
 CORNERS = ("slow", "fast")
+MODEL_CORNERS = ("slow", "typical", "fast")
 MODES = ("func", "shift")
 
 # The specification's limits in ps; a run may tighten them, never loosen them
@@ -40,14 +41,32 @@ def read_summary(folder):
     return summary
 
 
-def read_table(path):
+def read_table(path, columns=()):
     if not path.is_file():
         raise Missing(f"missing table {path}")
     with path.open() as handle:
-        rows = list(csv.DictReader(handle, delimiter="\t"))
+        reader = csv.DictReader(handle, delimiter="\t")
+        rows = list(reader)
+        absent = [column for column in columns if column not in (reader.fieldnames or [])]
+    if absent:
+        raise Missing(f"{path} lacks the column {', '.join(absent)}")
     if not rows:
         raise Missing(f"{path} has no rows")
     return rows
+
+
+def read_slacks(folder, corner, mode):
+    summary = read_summary(folder)
+    if (summary.get("corner"), summary.get("mode")) != (corner, mode):
+        raise Missing(f"{folder} holds results of {summary.get('corner', '?')} {summary.get('mode', '?')}")
+    path = folder / "pins.tsv"
+    slacks = {}
+    for row in read_table(path, ("pin", "setup", "hold")):
+        try:
+            slacks[row["pin"]] = {side: number(row[side] or "") for side in ("setup", "hold")}
+        except ValueError:
+            raise Missing(f"{path} has an unreadable slack at {row['pin']}")
+    return summary, slacks
 
 
 def number(text):
@@ -86,18 +105,17 @@ def check_flat(build, limits):
 
 def check_model(build, limits):
     failures = []
+    differences = []
     limit = limits["model_difference"]
-    print(f"model to flat: corner mode   pins  compared  worst difference (ps, model - flat)")
-    for corner in CORNERS:
+    print(f"model to flat: corner  mode   pins  compared  worst difference (ps, model - flat)")
+    for corner in MODEL_CORNERS:
         for mode in MODES:
             try:
-                flat_summary = read_summary(build / "flat" / f"{corner}_{mode}")
-                model_summary = read_summary(build / "model" / f"{corner}_{mode}")
-                flat = {row["pin"]: row for row in read_table(build / "flat" / f"{corner}_{mode}" / "pins.tsv")}
-                model = {row["pin"]: row for row in read_table(build / "model" / f"{corner}_{mode}" / "pins.tsv")}
+                flat_summary, flat = read_slacks(build / "flat" / f"{corner}_{mode}", corner, mode)
+                model_summary, model = read_slacks(build / "model" / f"{corner}_{mode}", corner, mode)
             except Missing as error:
                 failures.append(str(error))
-                print(f"model to flat: {corner:6} {mode:6} missing")
+                print(f"model to flat: {corner:7} {mode:6} missing")
                 continue
             if set(flat) != set(model):
                 only = sorted(set(flat) ^ set(model))
@@ -106,29 +124,29 @@ def check_model(build, limits):
             compared = 0
             for pin in sorted(set(flat) & set(model)):
                 for side in ("setup", "hold"):
-                    flat_slack = number(flat[pin][side])
-                    model_slack = number(model[pin][side])
+                    flat_slack = flat[pin][side]
+                    model_slack = model[pin][side]
                     if math.isinf(flat_slack) and math.isinf(model_slack):
                         continue
                     if math.isinf(flat_slack) or math.isinf(model_slack):
-                        failures.append(f"{corner} {mode}: {side} at {pin} is timed in one run only "
-                                        f"(flat {flat[pin][side]}, model {model[pin][side]})")
+                        differences.append(f"{corner} {mode}: {side} at {pin} is timed in one run only "
+                                           f"(flat {flat_slack}, model {model_slack})")
                         continue
                     compared += 1
                     difference = model_slack - flat_slack
                     if abs(difference) > abs(worst[0]):
                         worst = (difference, pin, side)
                     if abs(difference) > limit:
-                        failures.append(f"{corner} {mode}: {side} slack at {pin} is {model_slack:.1f} ps on the "
-                                        f"model and {flat_slack:.1f} ps flat ({difference:+.1f} ps)")
+                        differences.append(f"{corner} {mode}: {side} slack at {pin} is {model_slack:.1f} ps on the "
+                                           f"model and {flat_slack:.1f} ps flat ({difference:+.1f} ps)")
             where = f"{worst[2]} at {worst[1]}" if worst[1] else "at no pin"
-            print(f"model to flat: {corner:6} {mode:6} {len(flat):5} {compared:9}  {worst[0]:+8.1f} {where}")
+            print(f"model to flat: {corner:7} {mode:6} {len(flat):5} {compared:9}  {worst[0]:+8.1f} {where}")
             for key in sorted(key for key in flat_summary if key.startswith("mean_arrival_")):
-                print(f"model to flat: {corner:6} {mode:6} port budgets count from {key[13:]} at "
+                print(f"model to flat: {corner:7} {mode:6} port budgets count from {key[13:]} at "
                       f"{flat_summary[key]} ps flat, {model_summary.get(key, '?')} ps on the views")
-    if len(failures) > 20:
-        failures = failures[:20] + [f"and {len(failures) - 20} more differences"]
-    return failures
+    if len(differences) > 20:
+        differences = differences[:20] + [f"and {len(differences) - 20} more differences"]
+    return failures + differences
 
 
 def clock_figures(rows, column):
