@@ -3,6 +3,7 @@
 module csi_report (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        port_rst_n,
     input  logic        scan_en,
     input  logic        commit,
     input  logic [20:0] header0,
@@ -167,12 +168,14 @@ module csi_report (
         end
     end
 
-    // hold the word on the port until it is taken; the reset masks it, so that
-    // no word is transferred once the reset has been sampled
+    // hold the word on the port until it is taken; valid_q also samples the
+    // reset port itself, so that the port is low from the first edge that sees
+    // a core reset and no word is transferred after that edge; rpt_valid comes
+    // straight from the register, away from the reset tree
     logic valid_q;
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n || !port_rst_n) begin
             valid_q <= 1'b0;
         end else if (fifo_pop) begin
             valid_q <= 1'b1;
@@ -181,7 +184,7 @@ module csi_report (
         end
     end
 
-    assign rpt_valid = valid_q & rst_n;
+    assign rpt_valid = valid_q;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin

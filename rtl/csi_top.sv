@@ -568,6 +568,7 @@ module csi_top (
     csi_report u_report (
         .clk           (clk),
         .rst_n         (core_rst_n_q),
+        .port_rst_n    (rst_n),
         .scan_en       (scan_en),
         .commit        (commit),
         .header0       ({strongest1, strongest0, combination, group[1:0], group[3:2]}),
