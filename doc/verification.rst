@@ -8,8 +8,9 @@ The self-checking testbench ``tb/csi_top_tb.sv`` drives only the ports of
 configurations use it: ``signoff/csi_top.toml`` for the whole design and
 ``signoff/csi_tile.toml`` for the tile, where the bench reaches the tile
 through ``dut.u_tile_0``. Code coverage and mutants are judged over all the
-runs together, and every tile instance counts as one. The figures on this page
-are for RTL 45e51e1 at ``CMUL_COUNT`` 1.
+runs together, and every tile instance counts as one. Every figure on this
+page is at ``CMUL_COUNT`` 1 and names the RTL commit it was measured on; the
+latest are for RTL 35bf1ca with the ten runs below.
 
 
 Running the bench
@@ -110,7 +111,7 @@ Code coverage
 
 The requirement is 90% of lines and of branches at each level.
 
-.. list-table:: Coverage of RTL 45e51e1
+.. list-table:: Coverage
    :header-rows: 1
    :widths: 12 48 20 20
 
@@ -119,25 +120,33 @@ The requirement is 90% of lines and of branches at each level.
      - Lines
      - Branches
    * - top
-     - six runs, no exclusions
+     - six runs, no exclusions (RTL 45e51e1)
      - 99.085% (1950 of 1968)
      - 98.485% (845 of 858)
    * - top
-     - seven runs with ``small_rows``, no exclusions
+     - seven runs with ``small_rows``, no exclusions (RTL 45e51e1)
      - 99.085% (1950 of 1968)
      - 98.601% (846 of 858)
    * - top
-     - seven runs, exclusions below
+     - seven runs, exclusions below (RTL 45e51e1)
      - 99.897% (1941 of 1943)
      - 99.881% (836 of 837)
+   * - top
+     - ten runs, exclusions below (RTL 35bf1ca)
+     - 99.899% (1982 of 1984)
+     - 99.884% (862 of 863)
    * - tile
-     - six runs, no exclusions
+     - six runs, no exclusions (RTL 45e51e1)
      - 98.814% (1083 of 1096)
      - 97.804% (490 of 501)
    * - tile
-     - seven runs, exclusions below
+     - seven runs, exclusions below (RTL 45e51e1)
      - 100% (1074 of 1074)
      - 100% (481 of 481)
+   * - tile
+     - ten runs, exclusions below (RTL 6a044c9)
+     - 100% (1103 of 1103)
+     - 100% (501 of 501)
 
 The only point that the new runs reach is the normalization with a shift of 0
 (``rtl/csi_norm.sv``, the bias of a row with norm 1 to 3). The one point left
@@ -230,6 +239,10 @@ with::
      - seven runs
      - 100% (30 of 30, 1 more proved equivalent)
      - 90% (18 of 20, 1 more proved equivalent)
+   * - ``csi_top``, RTL 35bf1ca
+     - ten runs
+     - 100% (30 of 30, 1 more proved equivalent)
+     - 90% (18 of 20, 1 more proved equivalent)
    * - ``csi_tile``, RTL dff168a
      - seven runs
      - 73.3% (22 of 30, 3 more proved equivalent)
@@ -238,9 +251,15 @@ with::
      - eight runs (bench 68175e8)
      - 80% (24 of 30, 3 more proved equivalent)
      - 85% (17 of 20)
+   * - ``csi_tile``, RTL 6a044c9
+     - ten runs
+     - 80% (24 of 30, 3 more proved equivalent)
+     - 85% (17 of 20)
 
-The tile's figures come from ``signoff run signoff/csi_tile.toml --only
-mutants`` on RTL dff168a, with the bench before and after commit 68175e8. The
+The tile's figures on RTL dff168a come from ``signoff run
+signoff/csi_tile.toml --only mutants``, with the bench before and after
+commit 68175e8; those on RTL 6a044c9 from the tile's whole sign-off run
+(tile_signoff_3), whose draw leaves the same nine survivors. The
 whole-design draw has not been repeated with the eighth run.
 
 The tile's draw misses its 85%. Of its 30 mutants over all modules, six
@@ -252,7 +271,8 @@ Whole design
 ------------
 
 Two control mutants survive. Each was also applied by hand to a copy of the
-RTL, and all seven runs passed on it. Neither changes any output of
+RTL, and all seven runs passed on it; the draw on RTL 35bf1ca gives the same
+two survivors, after all ten runs. Neither changes any output of
 ``csi_top`` under the specified inputs, so no test at the top can catch it.
 
 .. list-table:: Surviving mutants of the whole design
@@ -343,7 +363,7 @@ pending write.
        design either.
    * - ``rtl/csi_tile_mem.sv`` line 135, ``pending_full`` stuck at 0
      - The table is full only with 16 entries valid.
-   * - ``rtl/csi_tile_ctrl.sv`` line 371, the ``T_COEF`` match stuck at 1 in
+   * - ``rtl/csi_tile_ctrl.sv`` line 372 (371 before RTL 6a044c9), the ``T_COEF`` match stuck at 1 in
        the logic of ``coef_pol``
      - The mutant drops the clear of ``coef_pol`` when a coefficient phase
        starts, and lets the other steps run the ``T_COEF`` arm, which toggles
@@ -377,7 +397,7 @@ pending write.
        ``mem_ren`` and ``mem_raddr`` move earlier. The hazard check still
        guards the early read, and the loader writes only a slot that is EMPTY
        or LOADING, so the early read returns the same word.
-   * - ``rtl/csi_tile_ctrl.sv`` line 339 (control), the ``T_PROJ`` match
+   * - ``rtl/csi_tile_ctrl.sv`` line 340 (339 before RTL 6a044c9; control), the ``T_PROJ`` match
        stuck at 1 in the logic of ``pass_beam_valid``
      - Steps other than ``T_COEF`` load ``pass_beam_valid`` from
        ``beam_base``, which is 256 after a projection, whenever the sequencer

@@ -104,3 +104,13 @@ top_eco_12,csi_top,f00255d,ECO rerun from top_route_21 with the tile step's vari
 top_fix_7,csi_top,f00255d,fix stage with the trunk rule's spacing at 72 nm and no clock-gate swap: 1 driver sized (AND3x1 to AND3x2) and 52 nets routed again and 243 cells to SLVT (hand-off stage -13.7 ps at SS on rpt_ready into the report's data gate),,,,-13.7,-13.7,2.2,,0,top_views2_aa6592a.rst
 top_fix_8,csi_top,f00255d,fix stage with the clock-gate swap: 352 cells to SLVT of them 2 clock gates (hand-off stage +0.4 ps at SS; sign-off stopped before drc: port skew 51.5 ps at SS against 50 ps and routing passes),,,,0.4,0.0,2.3,,0,top_views2_aa6592a.rst
 top_skew_1,csi_top,f00255d,skew stage: bus_eco_skew_0 to SLVT (its nine port registers +51.5 to +46.1 ps after clk's mean at SS); whole sign-off OPEN with 28 passed (setup +1.3 ps at SS and hold +2.3 ps at SS and +5.8 ps at FF),27133,4042.7,65.8,1.3,0.0,2.3,,0,top_views2_aa6592a.rst
+tile_synth_8,csi_tile,6a044c9,synthesis,40430,5033.7,,,,,,,layout_35bf1ca.rst
+tile_place_13,csi_tile,6a044c9,place,40052,5314.6,58.2,-24.7,-299.4,,,,layout_35bf1ca.rst
+tile_cts_4,csi_tile,6a044c9,clock tree,42354,5586.3,61.2,9.3,0.0,9.8,,,layout_35bf1ca.rst
+tile_route_3,csi_tile,6a044c9,global route,42478,5598.3,61.3,0.1,0.0,9.2,0,,layout_35bf1ca.rst
+tile_route_4,csi_tile,6a044c9,detailed route and ECO,42478,5598.3,61.3,10.4,0.0,5.9,0,0,layout_35bf1ca.rst
+tile_signoff_3,csi_tile,6a044c9,sign-off (OPEN on mutants and rtl),42478,5598.3,61.3,9.2,0.0,6.5,0,0,layout_35bf1ca.rst
+top_place_14,csi_top,35bf1ca,place (tile views of commit 6a044c9),23535,3467.1,,-158.3,-2147.9,,,,layout_35bf1ca.rst
+top_cts_9,csi_top,35bf1ca,clock tree (placement estimate),,,,-266.1,-15232.0,6.2,,,layout_35bf1ca.rst
+top_route_22,csi_top,35bf1ca,route stage (global routes),,,,-105.7,-2297.5,-22.1,0,,layout_35bf1ca.rst
+top_repair_7,csi_top,35bf1ca,hold repair (global routes; detailed routing refused at the -70 ps bound),,,,-99.7,-2018.4,-6.1,0,,layout_35bf1ca.rst
