@@ -2,7 +2,7 @@
 
 module csi_loader (
     input  logic        clk,
-    input  logic        rst_n,
+    input  logic        rst_n_pin,
     input  logic        scan_en,
     input  logic        ch_valid,
     output logic        ch_ready,
@@ -36,6 +36,17 @@ module csi_loader (
         biased = {value[15], value} + (value[15] ? 17'd1 : 17'd2);
         return {biased[16], biased[16:2]};
     endfunction
+
+    // the loader's own core reset register
+    // It samples the rst_n pin at the same edges as the top's core reset
+    // register, so both hold the same value in every cycle; the copy sits at
+    // the loader, at the far end of the band from the pin, so that the reset
+    // does not cross the band inside the beat logic's cycle.
+    logic rst_n;
+
+    always_ff @(posedge clk) begin
+        rst_n <= rst_n_pin;
+    end
 
     // mask ready with the reset register itself, so that it falls in the first cycle of a core reset
     assign ch_ready = ready_q & rst_n;

@@ -107,7 +107,8 @@ module csi_top (
     logic        code_rd_valid;
     logic [27:0] code_rd_data;
 
-    // register both resets once
+    // register both resets; the loader keeps its own copy of the core reset
+    // register (csi_loader)
     always_ff @(posedge clk) begin
         core_rst_n_q <= rst_n;
     end
@@ -123,7 +124,7 @@ module csi_top (
 
     csi_loader u_loader (
         .clk               (clk),
-        .rst_n             (core_rst_n_q),
+        .rst_n_pin         (rst_n),
         .scan_en           (scan_en),
         .ch_valid          (ch_valid),
         .ch_ready          (ch_ready),
