@@ -78,7 +78,10 @@ Resets
 ======
 
 The top registers ``rst_n`` once (``core_rst_n_q``) and each tile registers it
-once more. The minimum reset lengths are:
+once more. The loader at the west end of the band holds its own copy of
+``core_rst_n_q``, sampling the pin at the same edges, and the report port's
+valid register samples the pin as well as ``core_rst_n_q``, so that no port
+path crosses the band on the reset tree; neither adds a cycle. The minimum reset lengths are:
 
 .. list-table::
    :header-rows: 1

@@ -10,7 +10,8 @@ configurations use it: ``signoff/csi_top.toml`` for the whole design and
 through ``dut.u_tile_0``. Code coverage and mutants are judged over all the
 runs together, and every tile instance counts as one. Every figure on this
 page is at ``CMUL_COUNT`` 1 and names the RTL commit it was measured on; the
-latest are for RTL 35bf1ca with the ten runs below.
+latest are for the tile's RTL of 6a044c9 and the top's of 3b78b3f, with the
+ten runs below.
 
 
 Running the bench
@@ -132,8 +133,8 @@ The requirement is 90% of lines and of branches at each level.
      - 99.897% (1941 of 1943)
      - 99.881% (836 of 837)
    * - top
-     - ten runs, exclusions below (RTL 35bf1ca)
-     - 99.899% (1982 of 1984)
+     - ten runs, exclusions below (RTL 3b78b3f)
+     - 99.899% (1984 of 1986)
      - 99.884% (862 of 863)
    * - tile
      - six runs, no exclusions (RTL 45e51e1)
@@ -239,7 +240,7 @@ with::
      - seven runs
      - 100% (30 of 30, 1 more proved equivalent)
      - 90% (18 of 20, 1 more proved equivalent)
-   * - ``csi_top``, RTL 35bf1ca
+   * - ``csi_top``, RTL 3b78b3f
      - ten runs
      - 100% (30 of 30, 1 more proved equivalent)
      - 90% (18 of 20, 1 more proved equivalent)
@@ -271,7 +272,7 @@ Whole design
 ------------
 
 Two control mutants survive. Each was also applied by hand to a copy of the
-RTL, and all seven runs passed on it; the draw on RTL 35bf1ca gives the same
+RTL, and all seven runs passed on it; the draws on RTL 35bf1ca and 3b78b3f give the same
 two survivors, after all ten runs. Neither changes any output of
 ``csi_top`` under the specified inputs, so no test at the top can catch it.
 

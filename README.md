@@ -12,7 +12,7 @@ port and the AXI4-Lite registers.
 
 <img src="doc/images/csi_tile_route.png" width="240" alt="csi_tile after detailed routing">
 
-*`csi_tile` after detailed routing (run tile_route_2, RTL 9b597c1): 80.5 x 119.6 um,
+*`csi_tile` after detailed routing (run tile_route_4, RTL 6a044c9): 80.5 x 119.6 um,
 chain and scan pins on the west and east edges, SRAM port and clock on the south edge,
 routed on M2 to M5 with no violation. Drawn by `make tile-picture`.*
 
@@ -26,51 +26,47 @@ the keep-out the selector, the quantizer with the 64x28 between two bumps,
 and the accumulator and report beside the 256x64. Drawn by the hand-off
 stage and shrunk by `make top-picture`.*
 
-The design is **not signed off**. The tile is routed to GDS with its abstract,
-three Liberty views, netlist, SPEF and SDC; its last whole sign-off run ends
-OPEN, with 26 checks passed and two open: tile-level mutants that no port can
-see at `CMUL_COUNT` 1, and the RTL-to-netlist comparison, which pairs a
-recoded state register wrongly (a `tool:` row; the project's `rtl-ctrl-proof`
-stands in for that block; tried again with signoff 1.6d on 2026-12-27,
-`--only rtl`, four times, with the same result).
+The design is **not signed off**. The tile is routed to GDS on RTL 6a044c9
+(tile_route_4, `runs/layout_35bf1ca.rst`) with its abstract, three Liberty
+views, netlist, SPEF and SDC; its whole sign-off run (tile_signoff_3,
+signoff 1.6d) ends OPEN, with 25 checks passed and two open: tile-level
+mutants that no port can see at `CMUL_COUNT` 1, and the RTL-to-netlist
+comparison, which pairs a recoded state register wrongly (a `tool:` row;
+the project's `rtl-ctrl-proof` stands in for that block; tried again in
+that run, with 273 registers reported against 278 before).
 
-The top's layout is top_views_2 (`runs/top_views2_aa6592a.rst`): the tile
-views of commit 9b31127 and top_views_1's placement (`runs/top_views_9b31127.rst`),
-then the clock stage that lines each tile up by the drives of its pin buffer
-and of the buffers ahead of it, the ECO stage that lines the tiles up again
-on the extracted wires (every tile within -1.3 to +5.4 ps of the top
-registers' mean at SS), the fix stage, which now routes with the clock
-trunk rule's spacing raised to the LEF's 72 nm beside wide wires and may
-swap a clock gate on a failing path to SLVT, and a new skew stage, which
-swaps a useful-skew buffer to SLVT where its port registers lie over 45 ps
-after clk's mean. Its whole sign-off run (signoff 1.6d, `runs/signoff.csv`,
-build/signoff/csi_top) ends **SIGNOFF OPEN with 28 checks passed and levels
-the only open check**, which waits on the tile's own OPEN run. Slack (setup
-+1.3 ps at SS, hold +2.3 ps at SS and +5.8 ps at FF), clocks (port skew
-46.1 ps against 50 ps, clock-pin slew 40.4 ps at TT against 60 ps),
-routing, electrical (worst slew 282.7 ps at SS against 320 ps), LVS, DRC,
-IR (1.46% on VSS) and the rest pass. The former hand-off top_fix_6
-(`runs/top_fix_1448ea8.rst`) failed routing on one M6 spacing marker; its
-run is kept in build/signoff/csi_top_fix6.
+**The top is not laid out on the current RTL.** Its last layout, top_views_2
+(`runs/top_views2_aa6592a.rst`), is of RTL f00255d, before the three defect
+mends of commit 6a044c9 and the report and loader reset changes of commit
+35bf1ca and after; every top figure below is of that layout and names it.
+A top run on RTL 35bf1ca and the new tile views stopped before detailed
+routing at -99.7 ps (SS, global routes after hold repair): the core reset
+register, beside the `rst_n` pin in the middle of the band, reached the
+loader at the west edge through 400 ps of reset buffers, and the loader's
+beat logic then fed the bus register back in the middle. The loader now
+keeps its own copy of the core reset register; that RTL has passed the ten
+bench runs, and its top layout has not been run to the end.
 
-The project's own timing checks on the hand-off (`doc/checks.rst`, section
-Last results; build/timing_v2s): flat timing passes at every corner and
-mode (setup +11.4 ps and hold +2.3 ps at SS, hold +5.8 ps at FF), and so
-does the clock check, with 87.9 ps of skew across the hierarchy at SS
-against 100 ps (110.8 ps on top_fix_6) and latency up to 542.4 ps. The tile
-views differ from flat timing by up to 21.3 ps, on hold at `u_tile_7`'s scan
-outputs at SS, with 36 checks over 10 ps (**miss**; 11.9 ps and 32 on
-top_fix_6). Scan shift passes through the top's six chains and the tile's
-four, and so do the four-state simulation and the control block's proof.
-The physical targets pass except the tile's utilization (61.7% against
-58%): top SLVT 17.0%, the top's drop 1.465% against its 1.5% and the sum
-1.741% against 2%.
+On top_views_2 the whole sign-off run (signoff 1.6d) ended **SIGNOFF OPEN
+with 28 checks passed and levels the only open check**, which waits on the
+tile's own OPEN run: slack (setup +1.3 ps at SS, hold +2.3 ps at SS and
++5.8 ps at FF), clocks (port skew 46.1 ps against 50 ps, clock-pin slew
+40.4 ps at TT against 60 ps), routing, electrical (worst slew 282.7 ps at
+SS against 320 ps), LVS, DRC, IR (1.46% on VSS) and the rest passed. The
+project's own timing checks on it (`doc/checks.rst`, section Last results):
+flat timing passed at every corner and mode (setup +11.4 ps and hold +2.3
+ps at SS, hold +5.8 ps at FF), and so did the clock check, with 87.9 ps of
+skew across the hierarchy at SS against 100 ps. The tile views differed
+from flat timing by up to 21.3 ps, on hold at `u_tile_7`'s scan outputs at
+SS, with 36 checks over 10 ps (**miss**). The model-to-flat check now also
+runs at TT (commit 05d15e5), and has not yet run there on any layout.
 
-The RTL is frozen. From here on an RTL change needs a reason from a report, a
-review or a failing test, and the commit names it. Since the freeze only the
-tile's simulation-only checks have changed (commits 48caa9d to f00255d), for
-the top's failing gate simulation (finding T5); the tile's synthesized
-netlist came out byte for byte the same, so its layout stands.
+Since the RTL freeze, RTL changes carry a reason from a report or a failing
+test, named in their commit: the three defects of commit 6a044c9 (each with a
+bench run that fails before the mend: `single_pair` and `reset_last_word` at
+the top, `late_pairs` and `late_coeff` in `tests/tile`), and the report and
+loader reset paths after it, which the top's placement and global routes
+showed.
 
 ## Documents
 
@@ -86,35 +82,36 @@ netlist came out byte for byte the same, so its layout stands.
 
 ## Targets and results
 
-Figures name the run or commit that gave them. Cycle targets are judged scaled to
+Figures name the run or commit that gave them; every top layout figure is of
+top_skew_1 (RTL f00255d), which the current RTL supersedes. Cycle targets are judged scaled to
 two complex multipliers (figure x `CMUL_COUNT` / 2), as the specification's
 limits state.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Subband time at two multipliers | 12,500 cycles | 9,860 (19,719 at `CMUL_COUNT` 1) | signoff bench, RTL dff168a |
-| Report time at two multipliers | 28,000 cycles | 20,488 (40,976 at `CMUL_COUNT` 1) | signoff bench, RTL dff168a |
-| Testbench runs | all pass | 7 of 7 pass at both levels; gate simulation passes on the tile's synthesized and final netlists and on the routed top's netlist (tiles from RTL) from four starts | signoff bench and gatesim, RTL f00255d (top netlist of top_eco_8) |
-| Coverage | 90% of lines and branches | tile 100% and 100%, top 99.9% and 99.9% (exclusions in `doc/verification.rst`) | signoff coverage, RTL dff168a |
-| Mutants, whole design | 85% of 30, 70% of 20 control | 100% and 90% | whole signoff run of `csi_top`, RTL f00255d |
-| Mutants, tile draw | 85% of 30, 70% of 20 control | 80% and 85% (**miss**, survivors unreachable at the ports with `CMUL_COUNT` 1) | whole signoff run of `csi_tile`, RTL f00255d |
-| Tile cells | about 26,000 | 40,442 synthesized, 42,946 routed, with `CMUL_COUNT` at its minimum of 1 | signoff run of `csi_tile` |
+| Subband time at two multipliers | 12,500 cycles | 9,945 (19,889 at `CMUL_COUNT` 1) | signoff bench, RTL 3b78b3f (the same on 6a044c9) |
+| Report time at two multipliers | 28,000 cycles | 20,807 (41,614 at `CMUL_COUNT` 1; 37,638 to 47,073 over the runs) | signoff bench, RTL 3b78b3f (the same on 6a044c9) |
+| Testbench runs | all pass | 10 of 10 pass at both levels; gate simulation passes all ten on the tile's synthesized and final netlists from four starts; the top's gate simulation has no netlist of the current RTL (7 of 7 passed on top_eco_8, RTL f00255d) | signoff bench (RTL 3b78b3f) and the tile's whole run tile_signoff_3 (RTL 6a044c9) |
+| Coverage | 90% of lines and branches | tile 100% and 100%, top 99.9% and 99.9% (exclusions in `doc/verification.rst`) | signoff coverage, RTL 6a044c9 (tile) and 3b78b3f (top) |
+| Mutants, whole design | 85% of 30, 70% of 20 control | 100% and 90% | signoff mutants of `csi_top`, RTL 3b78b3f |
+| Mutants, tile draw | 85% of 30, 70% of 20 control | 80% and 85% (**miss**, survivors unreachable at the ports with `CMUL_COUNT` 1) | whole signoff run of `csi_tile`, tile_signoff_3, RTL 6a044c9 |
+| Tile cells | about 26,000 | 40,430 synthesized, 42,478 routed, with `CMUL_COUNT` at its minimum of 1 | tile_synth_8, tile_route_4 |
 | Top logic cells | about 14,000 | 22,000 synthesized, 26,836 after the clock tree | top_synth_5, top_cts_1 |
-| Tile utilization | 58% | 58.3% placed, 61.7% routed before fill (**miss** by the project check) | tile_place_12, tile_route_2 |
+| Tile utilization | 58% | 58.2% placed, 61.3% routed before fill (**miss**; the project's targets check was not run on this layout) | tile_place_13, tile_route_4 |
 | Tile aspect | about 1.5:1 tall | die 80.514 x 119.61 um, core 78.354 x 117.45 um (1.49:1) | tile_route_2 |
-| Tile setup and hold, SS, TT, FF, both modes | no violation | setup +21.0 ps, hold +7.0 ps (func); shift setup +6.9 ns | signoff run of `csi_tile` |
-| Tile clock insertion and skew | 350 ps, 80 ps | 216 to 268 ps mean at SS, spread 52 ps; signoff 249 ps latency, 52 ps skew | tile_route_2, signoff run |
-| Tile routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS pass | signoff run of `csi_tile` |
-| Tile static IR drop | 0.5% | 0.28% (1.9 mV) at 10.8 mW | signoff run of `csi_tile` |
+| Tile setup and hold, SS, TT, FF, both modes | no violation | setup +9.2 ps (chain output at SS), hold +6.5 ps (FF), func; shift setup +6.9 ns | tile_signoff_3 |
+| Tile clock insertion and skew | 350 ps, 80 ps | 222.6 to 263.0 ps mean at SS, spread 40.4 ps; sign-off port registers at 247 ps mean, port skew 19.6 ps at SS | tile_route_4, tile_signoff_3 |
+| Tile routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS pass | tile_signoff_3 |
+| Tile static IR drop | 0.5% | 0.25% (1.75 mV, VSS) at 10.75 mW | tile_signoff_3 |
 | Top setup at SS | no violation | +1.3 ps at sign-off on top_skew_1 (TT +127.6 ps, FF +176.3 ps; shift mode +6.9 ns); top_fix_6 +5.9 ps, top_eco_9 +0.3 ps; flat across the hierarchy +11.4 ps at SS, met at every corner and mode | whole signoff runs of `csi_top` on top_skew_1, top_fix_6 and top_eco_9; project flat timing (build/timing_v2s) |
 | Top hold | no violation | met at every corner and mode at sign-off (+2.3 ps at SS, +10.2 ps at TT, +5.8 ps at FF on top_skew_1); flat +2.3 ps at SS and +5.8 ps at FF (top_fix_6: -4.3 ps at SS) | whole signoff run of `csi_top` on top_skew_1; project flat timing (build/timing_v2s) |
 | Top clock insertion and skew | 595 ps, 100 ps | sign-off on top_skew_1: clk's registers at 461.2 ps mean at SS, skew 84.0 ps, port skew 46.1 ps against 50 ps, clock-pin slew 40.4 ps at most at TT against 60 ps, the AXI registers' mean at 469.1 ps; flat across the hierarchy: 38,576 flip-flops, latency up to 542.4 ps, skew 87.9 ps at SS and 49.2 ps at FF (top_fix_6: 110.8 ps at SS) | whole signoff run of `csi_top` and project clock check (build/timing_v2s) on top_skew_1 |
 | Top outline | near 4:1 | die 744.444 x 177.930 um, core 740.124 x 173.61 um (4.18:1), 65.8% used after routing (top_skew_1: 27,133 cells, 4,042.7 um2) | sign-off of top_skew_1 |
 | Top global route overflow | none | 0 after the route stage and after hold repair | top_route_16, top_repair_4 |
 | Channels between tiles | at most 10 um | 5.98 to 6.03 um | project targets check on top_skew_1 |
-| SLVT share | at most 32% of cells | tile 20.4%, top 17.0% (4,608 of 27,133 cells) | project targets check on the routed tile and top_skew_1 |
-| Static IR drop, top and split | 1.5%, 2% in all | top 1.37% on VDD and 1.46% on VSS (10.3 mV), tile 0.28%, sum 1.74% | whole signoff runs of `csi_top` on top_skew_1 and `csi_tile` |
-| Timing models within 10 ps of flat | 10 ps | on top_skew_1: worst +21.3 ps at SS (hold at `u_tile_7/scan_out[0]` and `[1]`) and -11.4 ps at FF, 36 checks over 10 ps in the four sessions of 6,942 (**miss**; top_fix_6 +11.9 ps, 32 over; top_eco_9 with the former views: +58.5 ps, 16,148 over) | project model-to-flat check (build/timing_v2s), `runs/top_views2_aa6592a.rst` |
+| SLVT share | at most 32% of cells | tile 20.8% (flow report of tile_route_4; the project targets check gave 20.4% on tile_route_2), top 17.0% (4,608 of 27,133 cells) | tile flow report; project targets check on top_skew_1 |
+| Static IR drop, top and split | 1.5%, 2% in all | top 1.37% on VDD and 1.46% on VSS (10.3 mV) on top_skew_1, tile 0.25% on tile_route_4, sum 1.71% | whole signoff runs of `csi_top` on top_skew_1 and tile_signoff_3 |
+| Timing models within 10 ps of flat | 10 ps | not run at TT on any layout, and not run on the current RTL; on top_skew_1: worst +21.3 ps at SS (hold at `u_tile_7/scan_out[0]` and `[1]`) and -11.4 ps at FF, 36 checks over 10 ps in the four sessions of 6,942 (**miss**; top_fix_6 +11.9 ps, 32 over; top_eco_9 with the former views: +58.5 ps, 16,148 over) | project model-to-flat check (build/timing_v2s), `runs/top_views2_aa6592a.rst` |
 | Top routing, GDS, sign-off | clean | top_skew_1: routed to GDS with no router violation; routing, LVS, DRC, IR and electrical (worst slew 282.7 ps at SS) pass; whole sign-off run SIGNOFF OPEN with 28 passed, open only on levels (the tile's OPEN); top_fix_6 FAIL on one M6 spacing marker | whole signoff runs of `csi_top`, `runs/top_views2_aa6592a.rst` |
 
 The open items stand in `signoff/pending` with their figures, and the design
@@ -136,7 +133,7 @@ It compares the locked limits, runs the model's tests and the case check, the
 sign-off design, bench, coverage and mutant checks, synthesis of both levels,
 the tile's flow through global placement, `signoff run --early` on both levels
 and the floorplan and scan target check. A trial of it on a clean clone took
-1,276 s (commit 6921d42) on an idle machine.
+1,148 s (commit 05d15e5).
 
 `make signoff` rebuilds both levels from the checkout to GDS and their views,
 runs `signoff run` on each level, then the project's own checks (scan shift
