@@ -287,10 +287,13 @@ signoff:
 	$(MAKE) --no-print-directory -k signoff-tile signoff-top project-checks-physical project-checks-timing
 
 # Model
+# The model's tests need NumPy and pytest in one interpreter; .ci/run names
+# the one that has both.
+MODEL_PYTHON ?= python3
 .PHONY: model-test
 model-test:
-	python3 -m pytest -q model
-	python3 model/gen_cases.py --check
+	$(MODEL_PYTHON) -m pytest -q model
+	$(MODEL_PYTHON) model/gen_cases.py --check
 
 # Continuous integration
 # Synthesis of both levels runs beside the benches, then the tile is placed with every thread,
