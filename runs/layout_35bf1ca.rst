@@ -96,6 +96,33 @@ Before hold repair the worst endpoint was a wideband entry's clock gate
 -85 ps. Paths from the reset register to the west end of the band are the
 cause to mend before the next top layout; this run did not try a fix.
 
+Top (RTL 3b78b3f)
+=================
+
+With the loader's own reset register the same flow (``make top-gds
+THREADS=8``, the tile views of RTL 6a044c9) gave:
+
+=============  ===================================  ========  ===========  ======
+Run            Stage                                WNS (ps)  TNS (ps)     Hold
+=============  ===================================  ========  ===========  ======
+top_place_15   place, ideal clocks                  -39.4     -193.7
+top_cts_10     clock tree, placement estimate       -104.1    -1,703.9     +6.5
+top_route_23   route stage, global routes           -92.4     -1,239.7     -39.1
+top_repair_8   hold repair, global routes           -222.4    -3,210.4     -15.5
+=============  ===================================  ========  ===========  ======
+
+Placement's worst path is now inside the quantizer (``p_mode[2]`` to
+``s_value[47]``), and the reset paths to the loader have left the top of
+the list. Overflow was 0. Hold repair then broke setup: it put a BUFx2
+(``u_report/hold8408``) on the ``rpt_ready`` net after the input buffer,
+where it drives 27.2 fF with 227.6 ps of slew, and the path from
+``rpt_ready`` (input delay 550 ps) into the enable of the report's data
+gate reads -222.4 ps. The repair stage repairs hold without a setup margin
+(its header gives the reason). The detailed route stage again refused to
+start. Mending this is left for the next top layout: the hold buffer
+belongs beside the flops that need it, not on the shared net ahead of the
+gate's enable.
+
 What was not run
 ================
 

@@ -114,3 +114,7 @@ top_place_14,csi_top,35bf1ca,place (tile views of commit 6a044c9),23535,3467.1,,
 top_cts_9,csi_top,35bf1ca,clock tree (placement estimate),,,,-266.1,-15232.0,6.2,,,layout_35bf1ca.rst
 top_route_22,csi_top,35bf1ca,route stage (global routes),,,,-105.7,-2297.5,-22.1,0,,layout_35bf1ca.rst
 top_repair_7,csi_top,35bf1ca,hold repair (global routes; detailed routing refused at the -70 ps bound),,,,-99.7,-2018.4,-6.1,0,,layout_35bf1ca.rst
+top_place_15,csi_top,3b78b3f,place (tile views of commit 6a044c9),23498,3476.0,,-39.4,-193.7,,,,layout_35bf1ca.rst
+top_cts_10,csi_top,3b78b3f,clock tree (placement estimate),,,,-104.1,-1703.9,6.5,,,layout_35bf1ca.rst
+top_route_23,csi_top,3b78b3f,route stage (global routes),,,,-92.4,-1239.7,-39.1,0,,layout_35bf1ca.rst
+top_repair_8,csi_top,3b78b3f,hold repair (global routes; a hold buffer on rpt_ready; detailed routing refused),,,,-222.4,-3210.4,-15.5,0,,layout_35bf1ca.rst

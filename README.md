@@ -44,8 +44,11 @@ routing at -99.7 ps (SS, global routes after hold repair): the core reset
 register, beside the `rst_n` pin in the middle of the band, reached the
 loader at the west edge through 400 ps of reset buffers, and the loader's
 beat logic then fed the bus register back in the middle. The loader now
-keeps its own copy of the core reset register; that RTL has passed the ten
-bench runs, and its top layout has not been run to the end.
+keeps its own copy of the core reset register (RTL 3b78b3f, ten bench runs
+pass): placement read -39.4 ps against -158.3 ps, but hold repair on the
+global routes put a weak buffer on the `rpt_ready` net ahead of the report's
+data gate (-222.4 ps), so that run stopped before detailed routing too
+(top_repair_8).
 
 On top_views_2 the whole sign-off run (signoff 1.6d) ended **SIGNOFF OPEN
 with 28 checks passed and levels the only open check**, which waits on the
