@@ -119,9 +119,19 @@ where it drives 27.2 fF with 227.6 ps of slew, and the path from
 ``rpt_ready`` (input delay 550 ps) into the enable of the report's data
 gate reads -222.4 ps. The repair stage repairs hold without a setup margin
 (its header gives the reason). The detailed route stage again refused to
-start. Mending this is left for the next top layout: the hold buffer
-belongs beside the flops that need it, not on the shared net ahead of the
-gate's enable.
+start.
+
+The repair stage now ends with a setup repair on the new global routes'
+estimate, inside an incremental global route, with no margin and 20
+passes. Rerun from the same clock-tree and route databases (top_repair_9,
+``make top-repair THREADS=8``, 147 s) it resized 256 cells (222 of them to
+a faster flavour) and inserted 2 buffers: setup -33.3 ps (TNS -48.4 ps, 4
+endpoints, worst ``core_rst_n_q`` into ``u_mem_port_0``'s read-data gate),
+hold -15.5 ps as before, on a scan-input path between two wideband queue
+entries at FF whose capture group is clocked 72 ps after the launch. The
+gate of detailed routing asks hold above -15.0 ps when the ECO stage
+follows, so detailed routing was not started; that path and the gate's
+bound are left for the next top layout.
 
 What was not run
 ================

@@ -118,3 +118,4 @@ top_place_15,csi_top,3b78b3f,place (tile views of commit 6a044c9),23498,3476.0,,
 top_cts_10,csi_top,3b78b3f,clock tree (placement estimate),,,,-104.1,-1703.9,6.5,,,layout_35bf1ca.rst
 top_route_23,csi_top,3b78b3f,route stage (global routes),,,,-92.4,-1239.7,-39.1,0,,layout_35bf1ca.rst
 top_repair_8,csi_top,3b78b3f,hold repair (global routes; a hold buffer on rpt_ready; detailed routing refused),,,,-222.4,-3210.4,-15.5,0,,layout_35bf1ca.rst
+top_repair_9,csi_top,3b78b3f,hold repair then setup repair on the new global routes (flow of this record; detailed routing not started: hold -15.5 ps against the gate's -15.0 ps),,,,-33.3,-48.4,-15.5,0,,layout_35bf1ca.rst

@@ -42,6 +42,19 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set congestion $build/repair_congestion.rpt
 file delete $congestion
 global_route -allow_congestion -congestion_report_file $congestion
+
+# mend the setup that the hold buffers broke, on the new routes
+# A hold buffer's nets are wire load to the repair above, so one can land
+# weak on a loaded net: top_repair_8 put a BUFx2 on rpt_ready's net at 27.2 fF
+# and 227.6 ps of slew, -222.4 ps into the report's data gate. Setup repair on
+# the global routes' estimate sizes such buffers to their real loads; the
+# incremental route gives its edits their own guides.
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 20 -skip_buffer_removal
+puts "repair: [adopt_region_cells] new cells joined the region they stand in after the setup repair"
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
 write_db $build/7_repair.odb
 
 # report as the route stage does, for the gate of detailed routing

@@ -48,7 +48,9 @@ keeps its own copy of the core reset register (RTL 3b78b3f, ten bench runs
 pass): placement read -39.4 ps against -158.3 ps, but hold repair on the
 global routes put a weak buffer on the `rpt_ready` net ahead of the report's
 data gate (-222.4 ps), so that run stopped before detailed routing too
-(top_repair_8).
+(top_repair_8). The repair stage now repairs setup on the new routes after
+hold; rerun from the same databases it read setup -33.3 ps and hold -15.5 ps
+(top_repair_9), and detailed routing has not been started.
 
 On top_views_2 the whole sign-off run (signoff 1.6d) ended **SIGNOFF OPEN
 with 28 checks passed and levels the only open check**, which waits on the
