@@ -138,7 +138,7 @@ It compares the locked limits, runs the model's tests and the case check, the
 sign-off design, bench, coverage and mutant checks, synthesis of both levels,
 the tile's flow through global placement, `signoff run --early` on both levels
 and the floorplan and scan target check. A trial of it on a clean clone took
-1,148 s (commit 05d15e5).
+953 s (commit ad2f022).
 
 `make signoff` rebuilds both levels from the checkout to GDS and their views,
 runs `signoff run` on each level, then the project's own checks (scan shift
