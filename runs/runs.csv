@@ -119,3 +119,4 @@ top_cts_10,csi_top,3b78b3f,clock tree (placement estimate),,,,-104.1,-1703.9,6.5
 top_route_23,csi_top,3b78b3f,route stage (global routes),,,,-92.4,-1239.7,-39.1,0,,layout_35bf1ca.rst
 top_repair_8,csi_top,3b78b3f,hold repair (global routes; a hold buffer on rpt_ready; detailed routing refused),,,,-222.4,-3210.4,-15.5,0,,layout_35bf1ca.rst
 top_repair_9,csi_top,3b78b3f,hold repair then setup repair on the new global routes (flow of this record; detailed routing not started: hold -15.5 ps against the gate's -15.0 ps),,,,-33.3,-48.4,-15.5,0,,layout_35bf1ca.rst
+top_repair_10,csi_top,3b78b3f,hold repair then setup repair then a second hold repair on the new routes' snapshot,,,,-33.3,-54.8,5.0,0,,layout_3b78b3f.rst

@@ -55,6 +55,21 @@ repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 20 -skip_buffer_r
 puts "repair: [adopt_region_cells] new cells joined the region they stand in after the setup repair"
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
+
+# repair the hold that the new routes opened, on their own snapshot
+# Routing the whole design again moves the clock wires, and top_repair_9
+# read -15.5 ps on a wideband scan-input path whose capture was clocked
+# 72 ps late, against +10.0 ps on the first snapshot. This pass sees only
+# what is left, so the few buffers it adds are routed incrementally and the
+# clock wires stay as they are.
+estimate_parasitics -global_routing -spef_file $build/repair_global.spef
+read_spef -corner slow $build/repair_global_slow.spef
+read_spef -corner fast $build/repair_global_fast.spef
+global_route -start_incremental
+repair_timing -hold -hold_margin 5 -max_buffer_percent 1
+puts "repair: [adopt_region_cells] new cells joined the region they stand in after the second hold repair"
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
 write_db $build/7_repair.odb
 
 # report as the route stage does, for the gate of detailed routing
