@@ -254,8 +254,10 @@ The pair is skipped if ``N_i == 0`` or ``N_j == 0``. Otherwise::
 
 where ``f`` is the skip fraction latched for the report (unsigned Q0.16). The
 test is ``|c|^2 < (f / 2^16)^2 N_i N_j``. With f = 0 no pair of non-zero rows is
-ever skipped, so every subband runs six sweeps. A pair that is not skipped
-goes through the CORDIC and the rotation below.
+ever skipped, so a subband runs six sweeps while two of its rows are non-zero.
+A subband with fewer than two non-zero rows skips every pair of its first
+sweep and stops there. A pair that is not skipped goes through the CORDIC and
+the rotation below.
 
 CORDIC
 ------
