@@ -422,6 +422,12 @@ EOS word in either case. After a taken ``COEFF`` that slot is PROJECTED by
 the time the COEF words start, so it gets COEF words too, and after a dropped
 one it stays PROJECTED for a later ``COEFF``.
 
+The top sends one ``COEFF`` a report. A second ``COEFF`` that is taken before
+the tile has queued its last COEF word starts no second set of COEF words.
+Its beams replace those of the first for every COEF word that the tile has
+not yet begun to compute, so one set of COEF words can then mix the beams of
+both commands.
+
 Chain word
 ----------
 

@@ -120,3 +120,7 @@ top_route_23,csi_top,3b78b3f,route stage (global routes),,,,-92.4,-1239.7,-39.1,
 top_repair_8,csi_top,3b78b3f,hold repair (global routes; a hold buffer on rpt_ready; detailed routing refused),,,,-222.4,-3210.4,-15.5,0,,layout_35bf1ca.rst
 top_repair_9,csi_top,3b78b3f,hold repair then setup repair on the new global routes (flow of this record; detailed routing not started: hold -15.5 ps against the gate's -15.0 ps),,,,-33.3,-48.4,-15.5,0,,layout_35bf1ca.rst
 top_repair_10,csi_top,3b78b3f,hold repair then setup repair then a second hold repair on the new routes' snapshot,,,,-33.3,-54.8,5.0,0,,layout_3b78b3f.rst
+top_route_24,csi_top,3b78b3f,detailed route (twelve threads; 1 M6 spacing violation left for the ECO stage),,,,,,,,1,layout_3b78b3f.rst
+top_eco_13,csi_top,3b78b3f,ECO on the extracted routed wires (-4.0 ps setup and -7.8 ps hold before; 255 new or changed cells; the whole top routed again to 0 violations),,,,,,,,0,layout_3b78b3f.rst
+top_fix_9,csi_top,3b78b3f,fix stage: 1 driver sized for slew and 48 nets routed again to 0 violations; 5 cells to SLVT (4894 of 26875 core cells SLVT),,,,6.2,0.0,5.7,,0,layout_3b78b3f.rst
+top_skew_2,csi_top,3b78b3f,skew stage: 0 of 7 useful-skew buffers swapped; hand-off stage setup +6.2 ps at SS and hold +5.7 ps at FF,26875,,,6.2,0.0,5.7,,0,layout_3b78b3f.rst
