@@ -155,7 +155,7 @@ $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/droute.inputs
 # at SS from -1,189 to -547 ps, while the worst setup path moved from -67.8
 # to -79.7 ps.
 TOP_ECO ?= 1
-TOP_FINAL_SOURCE := $(if $(filter 0,$(TOP_ECO)),8_route,9_skew)
+TOP_FINAL_SOURCE := $(if $(filter 0,$(TOP_ECO)),8_route,9_swap)
 
 $(TOP_BUILD)/final.inputs: $(TOP_BUILD)/$(TOP_FINAL_SOURCE).odb $(TOP_SDC) flow/top/final.tcl flow/top/corners.tcl flow/top/constraints.tcl top-force
 	$(call top_checksum,$(TOP_TILE_CORNERS))
@@ -249,7 +249,24 @@ $(TOP_BUILD)/9_skew.odb: $(TOP_BUILD)/skew.inputs
 	$(call top_stage,skew)
 	@grep "^skew:" $(TOP_BUILD)/skew.log | sed 's/^/top: /'
 
-.PHONY: top-eco top-fix top-skew
+# Setup swap at the slow corner alone, hold at the fast corner alone
+# The stages before time both corners in one session, which moves the
+# reference of the port budgets. This one swaps cells to SLVT on what sign-off
+# would read short, one corner a session, and moves no wire.
+$(TOP_BUILD)/swap.inputs: $(TOP_BUILD)/9_skew.odb flow/top/swap.tcl flow/top/swap_apply.tcl flow/top/swap_report.tcl flow/top/one_corner.tcl \
+  flow/top/vtswap.tcl flow/top/constraints.tcl $(TOP_SDC) top-force
+	$(call top_checksum,$(TOP_TILE_CORNERS))
+
+$(TOP_BUILD)/9_swap.odb: $(TOP_BUILD)/swap.inputs
+	$(call top_stage,swap)
+	@grep "^swap:" $(TOP_BUILD)/swap.log | sed 's/^/top: /'
+	$(call top_stage,swap_apply)
+	@grep "^swap_apply:" $(TOP_BUILD)/swap_apply.log | sed 's/^/top: /'
+	$(call top_stage,swap_report)
+	@grep "^swap:" $(TOP_BUILD)/swap_report.log | sed 's/^/top: /'
+
+.PHONY: top-eco top-fix top-skew top-swap
 top-eco: $(TOP_BUILD)/9_eco.odb
 top-fix: $(TOP_BUILD)/9_fix.odb
 top-skew: $(TOP_BUILD)/9_skew.odb
+top-swap: $(TOP_BUILD)/9_swap.odb
