@@ -125,3 +125,5 @@ top_eco_13,csi_top,3b78b3f,ECO on the extracted routed wires (-4.0 ps setup and 
 top_fix_9,csi_top,3b78b3f,fix stage: 1 driver sized for slew and 48 nets routed again to 0 violations; 5 cells to SLVT (4894 of 26875 core cells SLVT),,,,6.2,0.0,5.7,,0,layout_3b78b3f.rst
 top_skew_2,csi_top,3b78b3f,skew stage: 0 of 7 useful-skew buffers swapped; hand-off stage setup +6.2 ps at SS and hold +5.7 ps at FF,26875,,,6.2,0.0,5.7,,0,layout_3b78b3f.rst
 top_swap_1,csi_top,3b78b3f,setup swap at the slow corner alone with the SPEF read first (sign-off's reading: -35.2 ps and TNS -229.6 ps from ch_valid into the loader's bus register); 214 of 217 cells to SLVT; hold +7.5 ps at the fast corner alone,,,,0.6,0.0,7.5,,0,layout_3b78b3f.rst
+top_signoff_1,csi_top,3b78b3f,sign-off of top_skew_2 (stopped at DRC; slack FAIL -35.2 ps at SS from ch_valid into the loader's bus register; 24 checks passed),27531,,,-35.2,-229.6,,0,,layout_3b78b3f.rst
+top_signoff_2,csi_top,3b78b3f,sign-off of top_swap_1 (SIGNOFF OPEN: 28 passed; open only on levels),27531,4104.4,65.8,0.6,0.0,7.3,0,0,layout_3b78b3f.rst

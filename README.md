@@ -153,7 +153,7 @@ Other targets:
 |---|---|
 | `make tile-synth`, `tile-floorplan`, `tile-scan`, `tile-place`, `tile-cts`, `tile-groute`, `tile-route`, `tile-eco`, `tile-final` | the tile's stages, each rerun only when the content of its inputs changes |
 | `make tile-gds`, `tile-views`, `tile` | the tile's GDS, its abstract, Liberty at SS, TT and FF (one session a corner) and resolved SDC |
-| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-groute`, `top-repair`, `top-route`, `top-eco`, `top-fix`, `top-skew`, `top-final`, `top-gds` | the top's stages on the tile's views; `top-repair` repairs hold on a snapshot of the global routes' parasitics before detailed routing, routes globally again and repairs the setup that its buffers broke on the new routes, which starts within 60 ps of setup when the ECO stage follows; `top-eco` gives the bus register its useful skew and repairs on the extracted routed wires, and routes the whole top again from the new guides; `top-fix` sizes the driver of any net that the ECO's route left within 20 ps of the 320 ps slew limit, routes again around those drivers and any violation that the ECO's route left (with the trunk rule's spacing at the LEF's 72 nm), and swaps cells on paths under 3 ps of setup slack to SLVT, clock gates included; `top-skew` swaps a useful-skew buffer to SLVT where its port registers lie over 45 ps after clk's mean; the hand-off starts from the skew stage's database (`TOP_ECO=0` starts it from the routed one) |
+| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-groute`, `top-repair`, `top-route`, `top-eco`, `top-fix`, `top-skew`, `top-swap`, `top-final`, `top-gds` | the top's stages on the tile's views; `top-repair` repairs hold on a snapshot of the global routes' parasitics before detailed routing, routes globally again, repairs the setup that its buffers broke on the new routes and then the hold that the new routes opened, and detailed routing starts within 70 ps of setup and 15 ps of hold when the ECO stage follows; `top-eco` gives the bus register its useful skew and repairs on the extracted routed wires, and routes the whole top again from the new guides; `top-fix` sizes the driver of any net that the ECO's route left within 20 ps of the 320 ps slew limit, routes again around those drivers and any violation that the ECO's route left (with the trunk rule's spacing at the LEF's 72 nm), and swaps cells on paths under 3 ps of setup slack to SLVT, clock gates included; `top-skew` swaps a useful-skew buffer to SLVT where its port registers lie over 45 ps after clk's mean; `top-swap` times the slow corner alone with the extracted wires read ahead of the constraints, as sign-off does, swaps cells on paths under 3 ps of setup slack to SLVT, and keeps each swap that leaves 5 ps of hold at the fast corner; the hand-off starts from the swap stage's database (`TOP_ECO=0` starts it from the routed one) |
 | `make bench`, `make mutants`, `make early` | sign-off checks by group |
 | `make project-checks-physical`, `make project-checks-timing` | the project's own checks |
 | `make model-test` | model tests and the check that `tests/cases` matches its generator |
