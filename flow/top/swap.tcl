@@ -33,6 +33,61 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 set swapped [top_vt_swap 3.0 0.0 8]
+# advance the latest registers' clock leaf
+# Flat timing at SS across the hierarchy clocks ten of the quantizer's flops
+# latest (554.0 ps) and the keep-out hop's flops earliest (453.9 ps), a skew
+# of 100.02 ps against 100 ps (project clock check on top_swap_1); the next
+# latest group lies 5.1 ps earlier. The leaf buffer of the top's latest flop
+# goes to its SLVT twin, which clocks that group earlier.
+set latest ""
+set latest_time ""
+foreach pin [all_registers -clock clk -clock_pins] {
+  set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+  if { ![string match *DFF* [$master getName]] && ![string match SDF* [$master getName]] } {
+    continue
+  }
+  set early ""
+  set late ""
+  foreach side {min max} {
+    set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+    while { [$paths has_next] } {
+      set path [$paths next]
+      if { ![regexp {^\S+ slow \S+ clk \^ \(clock prop\)} [$path tag]] } {
+        continue
+      }
+      set time [sta::time_sta_ui [$path arrival]]
+      if { $early eq "" || $time < $early } { set early $time }
+      if { $late eq "" || $time > $late } { set late $time }
+    }
+    $paths finish
+  }
+  if { $early eq "" } {
+    continue
+  }
+  set midpoint [expr {($early + $late) / 2.0}]
+  if { $latest_time eq "" || $midpoint > $latest_time } {
+    set latest $pin
+    set latest_time $midpoint
+  }
+}
+set leaf ""
+set clock_net [[sta::sta_to_db_pin $latest] getNet]
+foreach iterm [$clock_net getITerms] {
+  if { [$iterm isOutputSignal] } {
+    set leaf [$iterm getInst]
+  }
+}
+if { $leaf eq "" } {
+  error "swap: no cell drives the clock of [get_full_name $latest]"
+}
+set leaf_master [[$leaf getMaster] getName]
+if { [regexp {^(.*_ASAP7_75t_)(R|L)$} $leaf_master -> base flavour] } {
+  $leaf swapMaster [[ord::get_db] findMaster ${base}SL]
+  incr swapped
+}
+puts [format "swap: latest flop %s at %.1f ps at SS, its clock leaf %s %s -> %s" [get_full_name $latest] \
+  $latest_time [$leaf getName] $leaf_master [[$leaf getMaster] getName]]
+
 file mkdir $build/swap
 set file [open $build/swap/swaps.txt w]
 foreach inst [$block getInsts] {

@@ -15,7 +15,8 @@ set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 # apply the swaps that leave 5 ps of hold
 # Each swap is applied and the hold slack at the cell's output read again,
 # and a swap that leaves less than 5 ps there is taken back. A clock gate's
-# output is a clock net, so its swap is judged by the design's worst hold.
+# or a clock buffer's output is a clock net, so its swap is judged by the
+# design's worst hold.
 set file [open $build/swap/swaps.txt]
 set lines [lsearch -all -inline -not -exact [split [string trim [read $file]] "\n"] ""]
 close $file
@@ -30,7 +31,13 @@ foreach line $lines {
   }
   set worst_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
   $inst swapMaster $new_master
-  if { [string match ICG* $old] } {
+  set clock_cell 0
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" } {
+      set clock_cell 1
+    }
+  }
+  if { [string match ICG* $old] || $clock_cell } {
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
     set keep [expr {$hold >= min($worst_before, 5.0)}]
   } else {
