@@ -446,94 +446,44 @@ Each check was run once on a bad input and failed as shown.
 Last results
 ============
 
-Every ``make project-checks-timing`` run below compared the tile views with
-flat timing at SS and FF only. No run has made the comparison at TT yet.
+On the hand-off of top_swap_2 (RTL 3b78b3f, ``runs/layout_3b78b3f.rst``)
+and the tile of RTL 6a044c9:
 
-On the hand-off top_skew_1, top_views_2 through the fix stage of commit
-d6e155e and the skew stage of commit aa6592a
-(``runs/top_views2_aa6592a.rst``), ``make project-checks-timing`` (scripts
-of commit b7ebfc9, build/timing_v2s) passes the flat and clock verdicts and
-fails model to flat. Flat setup is met at every corner and mode (+11.4 ps
-at SS) and so is flat hold (+2.3 ps at SS, +5.8 ps at FF); clk's budgets
-count from 461.3 ps flat and 460.6 ps on the views at SS. The skew across
-the hierarchy is 87.9 ps at SS and 49.2 ps at FF against 100 ps, with
-latency up to 542.4 ps. The tile views differ from flat timing by up to
-+21.3 ps at SS (hold at ``u_tile_7/scan_out[0]`` and ``[1]``) and -11.4 ps
-at FF, with 36 checks over 10 ps. ``make -k project-checks-physical`` on
-the same hand-off gave ``scan-tile`` PASS, ``four-state`` PASS,
-``rtl-ctrl-proof`` PASS and ``targets-check`` FAIL on the tile's
-utilization only (61.7% against 58%; top SLVT 17.0%, top drop 1.465%, sum
-1.741%, channels 5.98 to 6.03 um). Its ``scan-top`` first stopped on
-``no model for ICGx1_ASAP7_75t_SL``, since the fix stage had swapped two
-clock gates to SLVT; with the gate's flavour twins written as shells of
-the one model (``tests/scan/scan_shift.py``), ``scan-top`` PASS (all
-38,576 scan flops on the six chains).
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
 
-On the hand-off top_fix_6, top_views_1 through the fix stage of commit
-1448ea8 (``runs/top_fix_1448ea8.rst``), ``make project-checks-timing``
-(scripts of commit b7ebfc9, build/timing_views1s) fails all three verdicts.
-The tile views differ from flat timing by up to +11.9 ps at SS and +5.6 ps
-at FF, with 32 checks over 10 ps, all at SS (scan pins of ``u_tile_0``,
-``u_tile_6`` and ``u_tile_7`` and ``u_tile_3/sts_slot_free``); clk's
-budgets count from 451.5 ps flat and 463.3 ps on the views. Flat setup is
-met at every corner and mode (+6.1 ps at SS), and flat hold misses by
-4.3 ps at SS on ``scan_in[4]`` into ``u_axil/s_axi_rdata[24]`` (+0.6 ps at
-FF). The skew across the hierarchy is 110.8 ps at SS and 61.0 ps at FF
-against 100 ps, with latency up to 539.0 ps. ``make -k
-project-checks-physical`` on the same hand-off gave ``scan-tile`` PASS,
-``scan-top`` PASS (all 38,576 scan flops on the six chains),
-``four-state`` PASS, ``rtl-ctrl-proof`` PASS, and ``targets-check`` FAIL
-on the tile's utilization only (61.7% against 58%; top SLVT 16.2%, top drop
-1.471%, sum 1.747%, channels 5.98 to 6.03 um).
+   * - Check
+     - Result
+     - Figures
+   * - ``scan-tile``
+     - PASS
+     - four chains of 1,064 flops, all 4,256 scan flops on a chain
+   * - ``scan-top``
+     - PASS
+     - four chains of 8,512 flops through the tiles and two of 2,264 and
+       2,265 in the top, all 38,577 scan flops on a chain
+   * - ``four-state``
+     - PASS
+     - RTL, 400 cycles after the resets with no unknown control output
+   * - ``rtl-ctrl-proof``
+     - PASS
+     - 170 of 170 flops of ``u_ctrl`` paired, proved by induction
+   * - ``targets-check``
+     - FAIL
+     - the tile's utilization, 61.3% against 58%; top SLVT 18.6%, tile
+       20.8%, channels 5.98 to 6.03 um, drop 1.320% top and 0.250% tile
+       (1.570% together)
+   * - ``flat-timing``
+     - PASS
+     - see *Timing across the hierarchy*, section Last results
+   * - ``clock-check``
+     - PASS
+     - skew across the hierarchy 94.9 ps at SS and 62.9 ps at FF
+   * - ``model-to-flat``
+     - FAIL
+     - up to +20.5 ps at SS, -12.3 ps at TT and +13.0 ps at FF
 
-On the routed top top_views_1 (RTL f00255d, flow of commits 9b31127 to
-6bfeaa3, tile views of commit 9b31127), ``make project-checks-timing``
-(scripts of commit b7ebfc9, build/timing_views1) fails all three verdicts.
-The tile views differ from flat timing by up to +11.5 ps at SS and +8.3 ps
-at FF, with 24 checks over 10 ps, all at SS (scan pins of ``u_tile_0`` and
-``u_tile_7`` and ``u_tile_3/sts_slot_free``). Flat setup is met at every
-corner and mode (+6.1 ps at SS), and flat hold misses by 4.6 ps and 0.3 ps
-at SS on ``scan_in[4]`` and ``scan_in[5]`` into ``u_axil/s_axi_rdata[24]``
-and ``[21]`` (+1.8 ps at FF). The skew across the hierarchy is 108.0 ps at
-SS and 58.9 ps at FF against 100 ps, with latency up to 536.3 ps. On the same hand-off, ``make
-project-checks-physical`` gave ``scan-tile`` PASS (four chains of 1,064
-flops), ``scan-top`` PASS (four chains of 8,512 and two of 2,264 flops),
-``four-state`` PASS, and ``targets-check`` FAIL on the tile's utilization
-only (61.7% against 58%), with the top's SLVT share at 16.2%, the top's drop
-at 1.471% against its 1.5% and the sum at 1.747% against 2%.
+``scan-tile``, ``four-state`` and ``rtl-ctrl-proof`` ran on the tile and the
+RTL, which the top's hand-off does not change.
 
-On the routed top top_eco_8 (RTL f00255d, flow of commits 79ba192 and
-6ec9d25), ``make scan-top four-state`` gave: ``scan-top`` PASS (four chains
-of 8,512 and two of 2,264 flops, all 38,576 scan flops on a chain),
-``four-state`` PASS (RTL, 400 cycles with no unknown control output).
-``scan-tile`` and ``rtl-ctrl-proof`` were not run again, since the tile and
-the RTL are unchanged (``scan-tile`` PASS on top_eco_2, four chains of
-1,064 flops; ``rtl-ctrl-proof`` PASS on top_eco_4). ``make targets-check``,
-on the report of the top's whole sign-off run, FAIL on the tile's
-utilization (61.7% against 58%) only: the top's drop (1.241% against its
-1.5%), the sum (1.518% against 2%), the channels (5.98 to 6.03 um) and the
-SLVT shares (tile 20.4%, top 16.2%) pass. On top_eco_9, which adds the
-ECO stage's AXI line-up, ``make scan-top targets-check`` gave the same:
-``scan-top`` PASS (all 38,576 scan flops on the six chains),
-``targets-check`` FAIL on the tile's utilization only (top SLVT 16.2%, top
-drop 1.241%, sum 1.518%). There, ``make project-checks-timing`` (scripts of commit
-b7ebfc9, build/timing_eco9) passes the clock verdict, with 81.0 ps of skew
-across the hierarchy at SS and 63.3 ps at FF and latency up to 533.1 ps,
-and fails the other two: flat SS func setup -5.8 ps on four endpoints
-(``rpt_ready`` into the report's data gate, ``u_loader/ld_tile[1]`` into a
-FIFO gate of ``u_tile_0``, ``ch_valid`` into
-``u_loader/cfg_skip_fraction[6]`` and ``ch_data[2]`` into
-``u_loader/ld_data[5]``), hold met (+24.5 ps SS, +7.0 ps FF); the tile
-views differ from flat timing by up to +58.5 ps at SS and +36.6 ps at FF,
-16,148 checks over 10 ps. On top_eco_8, ``make project-checks-timing``
-(build/timing_eco8) failed all three verdicts:
-flat SS func setup -3.3 ps on two clock-gate enables (``rpt_ready`` into
-the report's data gate, and ``u_loader/ld_tile[1]`` into a FIFO gate of
-``u_tile_0``), hold met (+26.7 ps SS, +7.0 ps FF); clock skew across the
-hierarchy 110.1 ps at SS (84.1 ps at FF) against 100 ps, with the AXI
-registers earliest (422.9 ps) and tile 5's flops latest (533.0 ps), 81.0 ps
-without the AXI registers; the tile views differ from flat timing by up to
-+57.7 ps at SS and +36.9 ps at FF, 16,134 checks over 10 ps. On top_eco_4
-the flat verdict read -33.8 ps (56 endpoints) and the clock verdict
-122.9 ps.
-The four-state check runs on the RTL only.

@@ -214,158 +214,95 @@ above the limit. Otherwise it prints the worst slew and says that the SDC sets
 no limit.
 
 
-Results so far
-==============
+Last results
+============
 
-Every figure in this section, and in Sacele-CSI project checks, section Last
-results, is from SS and FF. No run has compared the typical view with flat
-timing yet.
+These are the results of ``make project-checks-timing`` on the hand-off of
+top_swap_2 (RTL 3b78b3f) and the tile of RTL 6a044c9, in build/timing
+(``runs/layout_3b78b3f.rst``). The sessions ran five and six at a time on
+two threads each. A flat session took 65 to 68 minutes, a model session 4 to
+6 minutes.
 
-The tile's final netlist and its extracted SPEF (one file, which serves every
-corner) passed the tile's own clock check, ``make clock-check-tile``:
-
-.. list-table:: Tile alone, final layout (ps)
+.. list-table:: Flat timing across the hierarchy (ps)
    :header-rows: 1
-   :widths: 25 25 25 25
-
-   * - Corner
-     - Insertion delay
-     - Skew
-     - Worst clock slew
-   * - SS
-     - 288.3
-     - 55.0
-     - 45.7
-   * - FF
-     - 165.8
-     - 31.6
-     - 37.4
-
-The top had no final database yet, so the flat and model checks have run only
-on estimated wires (``make timing-estimate``), which are not sign-off figures.
-The run ``run_estimate`` used the tile's first clock-tree database, the tile
-views written from that same database, and the top's database right after its
-tile trunk was drawn, before the memories' clock pins are hung on the tree. It
-took 30 minutes for the twelve sessions.
-
-.. list-table:: Flat timing, run ``run_estimate``
-   :header-rows: 1
-   :widths: 16 14 22 22 26
+   :widths: 20 20 30 30
 
    * - Corner
      - Mode
-     - Setup WNS, TNS (ps)
-     - Hold WNS, TNS (ps)
-     - ``check_setup``
+     - Setup WNS
+     - Hold WNS
    * - SS
      - ``func``
-     - -234.2, -22,703.5
-     - -467.8, -126,046.9
-     - 10 unclocked SRAM clock pins, 1,326 unconstrained endpoints
+     - +4.6
+     - +7.3
    * - SS
      - ``shift``
-     - 6,815.8, 0
-     - -467.8, -126,046.9
-     - as ``func``
+     - +6,904.6
+     - +7.3
    * - FF
      - ``func``
-     - 11.5, 0
-     - -295.8, -223,501.5
-     - as SS
+     - +176.5
+     - +7.5
    * - FF
      - ``shift``
-     - 7,061.5, 0
-     - -295.8, -223,501.5
-     - as SS
+     - +7,104.2
+     - +7.5
 
-The unclocked pins and the unconstrained endpoints behind them are the
-memories' clock pins, which that database leaves open. On the tile views the
-worst difference from flat timing was +218.7 ps at SS and +157.8 ps at FF,
-both for setup at ``u_tile_0/scan_in[3]``, and of the 5,550 slacks at other
-pins 723 (SS) and 1,427 (FF) were within 10 ps, the worst at SS being -121.0 ps
-for hold at ``u_tile_0/cmd_data[31]``. The scan pins are on paths from and to
-the top's ports, whose budgets count from the mean clock arrival of the
-registers. Flat, that mean takes in the tiles' flops and lies at 726.2 ps at SS,
-while on the views it takes only the top's flops and lies at 549.5 ps, so
-those paths differ by that shift as well. The views' setup and hold values are
-single numbers, without any dependence on the slew at the pin, and the tile
-clock pins see about 105 ps of slew in this database (path through
-``u_tile_0/mem_rdata[0]``). That is a likely cause of the other differences
-but has not been isolated.
+Every session reports no failing endpoint and no ``check_setup`` warning,
+so the flat verdict passes.
 
 .. list-table:: Clock trees (ps)
    :header-rows: 1
    :widths: 40 15 15 15 15
 
    * - Level
-     - SS insertion
+     - SS latency
      - SS skew
-     - FF insertion
+     - FF latency
      - FF skew
-   * - Tile alone, first clock-tree database
-     - 393.3
-     - 65.2
-     - 202.5
-     - 32.0
-   * - Tile alone, rebuilt clock-tree database
-     - 308.3
-     - 52.4
-     - 175.2
-     - 29.8
-   * - Tile copies in ``run_estimate``, from their pins
-     - 411.9 to 436.1
-     - 65.2
-     - 228.2 to 246.2
-     - 32.4
-   * - Every flop across the hierarchy, ``run_estimate``
-     - 865.0
-     - 589.5
-     - 534.4
-     - 350.5
+   * - Tile alone
+     - 281.4
+     - 41.5
+     - 168.0
+     - 31.1
+   * - Every flop across the hierarchy (38,577)
+     - 548.9
+     - 94.9
+     - 347.2
+     - 62.9
 
-At SS the top's ``clk`` flops lay between 539.5 and 771.1 ps, the tiles' flops
-between 730.3 and 865.0 ps and the ``axi_aclk`` flops between 275.5 and
-409.5 ps, because the tiles' trunk was not yet lined up with the rest. No SDC
-sets a clock-path slew limit yet. The worst clock slew was 55.5 ps in the tile
-alone (SS) and 642.5 ps flat, at ``clk_tiles_67/A``, on the estimated trunk.
+The clock verdict passes. No clock-tree pin is over a clock-path slew limit.
 
-The run ``run_ctsfull`` timed the top's finished clock-tree database, with the
-memories on the tree and the tiles' trunk lined up, at SS in ``func`` only,
-against the same tile and views.
+The model verdict fails. The views differ from flat timing by up to the
+figures below, and 94 of the 41,652 compared slacks differ by more than 10 ps.
 
-.. list-table:: Run ``run_ctsfull``, SS, ``func``
+.. list-table:: Tile views against flat timing
    :header-rows: 1
-   :widths: 55 45
+   :widths: 12 30 18 40
 
-   * - Figure
-     - Value
-   * - Setup WNS, TNS, failing endpoints
-     - -121.8 ps, -5,205.2 ps, 174
-   * - Hold WNS, TNS, failing endpoints
-     - -45.0 ps, -3,700.1 ps, 245
-   * - ``check_setup``
-     - no warning
-   * - Worst difference, views against flat
-     - +158.0 ps (setup, ``u_tile_0/scan_in[3]``), and -129.5 ps (hold,
-       ``u_tile_0/cmd_data[31]``) away from the scan pins, where 1,074 of
-       6,814 slacks were within 10 ps
-   * - Mean ``clk`` arrival of the registers, flat and on the views
-     - 682.5 ps, 578.9 ps
-   * - Insertion delay and skew of every flop across the hierarchy
-     - 813.1 ps, 232.0 ps
-   * - Each tile copy from its pin
-     - 375.8 to 376.5 ps, 65.2 ps
-   * - ``clk`` flops of the top, of the tiles, ``axi_aclk`` flops
-     - 581.1 to 813.1 ps, 708.5 to 779.9 ps, 618.0 to 741.8 ps
-   * - Worst clock slew
-     - 354.3 ps at ``clk_tiles_west/A``
+   * - Corner
+     - Worst difference (model - flat)
+     - Over 10 ps
+     - Pins over 10 ps
+   * - SS
+     - +20.5 ps, hold at ``u_tile_7/scan_out[1]``
+     - 43 a mode
+     - scan pins of ``u_tile_0`` and ``u_tile_7``, chain valid pins between
+       the tiles, chain data outputs of ``u_tile_4``
+   * - TT
+     - -12.3 ps, setup at ``u_tile_7/scan_out[1]``
+     - 2 a mode
+     - ``u_tile_7/scan_out``
+   * - FF
+     - +13.0 ps, hold at ``u_tile_7/scan_out[1]``
+     - 2 a mode
+     - ``u_tile_7/scan_out``
 
-A net that has the name of an instance cannot be read from a SPEF: OpenSTA
-takes its nodes (``clk_tiles_01:1``) for pins of the instance and leaves the
-net unannotated, so the flat and model sessions stop there. The top's
-clock-tree databases have four such nets after the tiles' trunk is drawn
-(``clk_tiles_01`` to ``clk_tiles_67``) and 18 once the tree is finished, and
-both runs above used copies of the databases with those nets renamed.
+clk's port budgets count from 465.1 ps flat and 465.7 ps on the views at SS,
+354.9 and 352.2 ps at TT, and 293.1 and 288.6 ps at FF. At SS the views give
+more hold at the tiles' outputs and less at their inputs than flat timing,
+by about 11 ps, as if they clocked the tiles' flops later. Which table of
+the views gives that has not been found.
 
 
 Seen to fail

@@ -120,44 +120,96 @@ Hand-off stage (both corners)   setup +12.5 ps, hold +5.1 ps
 
 Each of the stage's three sessions takes under a minute on two threads.
 
+Flat skew 0.02 ps over
+======================
+
+The project's timing checks on top_swap_1 (``make project-checks-timing``,
+six sessions of flat timing and six on the views, stopped before the last
+flat session once the miss was known) read the clock skew across the
+hierarchy at SS as 100.02 ps against 100 ps:
+
+::
+
+   clock: hierarchy     slow   func    38577      554.0      100.0
+   clock: FAIL slow func: skew 100.0 ps across the hierarchy, limit 100 ps
+
+The earliest flops are the keep-out hop's (453.9 ps) and the latest ten of
+the quantizer's, behind ``clkbuf_leaf_84_clk_tapf_6_output`` (554.0 ps);
+the next latest group lies 5.1 ps earlier. The swap stage now also takes
+the clock leaf of the top's latest flop at SS to its SLVT twin, judged for
+hold at FF like the other swaps (top_swap_2): 215 of 218 swaps kept, setup
++0.6 ps at SS alone and hold +7.5 ps at FF alone, as before.
+
 Sign-off
 ========
 
-``signoff run signoff/csi_top.toml -j 5 --record`` (signoff 1.6d,
-top_signoff_2, 73 minutes, 4,381 s of it to the end of DRC) on the hand-off
-of top_swap_1:
+``signoff run signoff/csi_top.toml --record`` (signoff 1.6d) ran on the
+hand-off of top_swap_1 (top_signoff_2, five jobs, 73 minutes) and of
+top_swap_2 (top_signoff_3, four jobs, 82 minutes, most of it in DRC). Both
+end the same way:
 
 ::
 
    SIGNOFF OPEN csi_top (not signed off): 28 passed; open: levels
 
-==================================  =====================================
-Figure                              top_signoff_2
-==================================  =====================================
-Setup, func                         +0.6 ps SS, +123.6 ps TT, +181.9 ps FF
-Setup, shift                        +6.90 ns SS
-Hold, both modes                    +7.3 ps SS, +14.9 ps TT, +7.5 ps FF
-clk registers' mean at SS           466.4 ps (AXI registers 471.9 ps)
-Clock skew                          92.5 ps
-Port skew of clk                    40.5 ps at SS against 50 ps
-Clock-pin slew                      56.3 ps at TT against 60 ps
-Worst slew                          296.3 ps at SS against 320 ps
-Static IR drop                      1.32% (9.24 mV)
-Cells, area, utilization            27,531 cells, 4,104.4 um2, 65.8%
-DRC, router violations              0, 0
-Bench, coverage, mutants            14 of 14; 99.90% and 99.88%;
-                                    100% and 90%
-==================================  =====================================
+==================================  ======================  ======================
+Figure                              top_signoff_2           top_signoff_3
+==================================  ======================  ======================
+Setup, func, SS / TT / FF           +0.6 / +123.6 / +181.9  +0.6 / +123.6 / +178.1
+Setup, shift, SS                    +6.90 ns                +6.90 ns
+Hold, both modes, SS / TT / FF      +7.3 / +14.9 / +7.5     +7.3 / +14.9 / +7.5
+clk registers' mean at SS           466.4 ps                466.4 ps
+Clock skew                          92.5 ps                 87.6 ps
+Port skew of clk at SS (50 ps)      40.5 ps                 40.6 ps
+Clock-pin slew at TT (60 ps)        56.3 ps                 56.3 ps
+Worst slew at SS (320 ps)           296.3 ps                296.3 ps
+Static IR drop                      1.32% (9.24 mV)         1.32% (9.24 mV)
+Cells, area, utilization            27,531, 4,104.4 um2,    the same
+                                    65.8%
+DRC, router violations              0, 0                    0, 0
+Bench, coverage, mutants            14 of 14; 99.90% and    the same
+                                    99.88%; 100% and 90%
+==================================  ======================  ======================
 
 The open check is levels, which needs a PASS of the tile's last whole run
 (tile_signoff_3, OPEN on its mutants and rtl rows). The tile's rtl row was
 tried again (``--only rtl``, build/signoff/tile_rtl_10) with the same 273
 registers and ``mem_ren``.
 
-The project's physical checks on this hand-off: ``scan-top`` PASS (chains
-of 8,512 flops through the tiles and of 2,264 and 2,265 in the top, all
-38,577 scan flops on a chain), ``targets-check`` FAIL on the tile's
-utilization only (top SLVT 5,108 of 27,531 cells, 18.6%; channels 5.98 to
-6.03 um; drop 1.320% top, 0.250% tile, 1.570% together). ``scan-tile``,
-``four-state`` and ``rtl-ctrl-proof`` passed in the same session on the
-tile and RTL, which this layout did not change.
+Project checks
+==============
+
+On top_swap_2, ``make project-checks-timing`` (build/timing, sessions five
+and six at a time on two threads) ended FAIL on the model verdict alone:
+
+::
+
+   flat timing: slow   func        4.6        0.0     0      7.3        0.0     0      0
+   flat timing: fast   func      176.5        0.0     0      7.5        0.0     0      0
+   flat timing: PASS
+   model to flat: slow    func    3584      6942     +20.5 hold at u_tile_7/scan_out[1]
+   model to flat: typical func    3584      6942     -12.3 setup at u_tile_7/scan_out[1]
+   model to flat: fast    func    3584      6942     +13.0 hold at u_tile_7/scan_out[1]
+   clock: hierarchy     slow   func    38577      548.9       94.9
+   clock: hierarchy     fast   func    38577      347.2       62.9
+   clock: PASS
+
+This is the first run of the model-to-flat check at TT. Of 41,652 compared
+slacks, 94 differ by more than 10 ps: 43 in each SS session and 2 in each TT
+and FF session, all on scan and chain pins. The views on top_swap_1 gave the
+same worst figures but +18.1 ps at SS and -11.0 ps at TT.
+
+``scan-top`` passed on the final netlist of top_swap_2 (chains of 8,512
+flops through the tiles and of 2,264 and 2,265 in the top, all 38,577 scan
+flops on a chain). ``targets-check`` failed on the tile's utilization alone
+(61.3% against 58%): top SLVT 5,109 of 27,531 cells (18.6%), channels 5.98
+to 6.03 um, drop 1.320% in the top and 0.250% in the tile (1.570%).
+``scan-tile``, ``four-state`` and ``rtl-ctrl-proof`` passed on the tile and
+RTL, which this layout does not change.
+
+What was not run
+================
+
+The tile was not laid out or signed off again, since its RTL and flow are
+unchanged since tile_signoff_3. The cause of the views' 11 ps offset at SS
+was not looked into.

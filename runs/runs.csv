@@ -128,3 +128,5 @@ top_swap_1,csi_top,3b78b3f,setup swap at the slow corner alone with the SPEF rea
 top_signoff_1,csi_top,3b78b3f,sign-off of top_skew_2 (stopped at DRC; slack FAIL -35.2 ps at SS from ch_valid into the loader's bus register; 24 checks passed),27531,,,-35.2,-229.6,,0,,layout_3b78b3f.rst
 top_signoff_2,csi_top,3b78b3f,sign-off of top_swap_1 (SIGNOFF OPEN: 28 passed; open only on levels),27531,4104.4,65.8,0.6,0.0,7.3,0,0,layout_3b78b3f.rst
 top_swap_2,csi_top,3b78b3f,swap stage with the latest flop's clock leaf to SLVT (clkbuf_leaf_84 of the quantizer; flat skew at SS 100.02 ps on top_swap_1 against 100 ps); 215 of 218 swaps kept; setup +0.6 ps at SS alone and hold +7.5 ps at FF alone,,,,0.6,0.0,7.5,,0,layout_3b78b3f.rst
+top_signoff_3,csi_top,3b78b3f,sign-off of top_swap_2 (SIGNOFF OPEN: 28 passed; open only on levels; clock skew 87.6 ps),27531,4104.4,65.8,0.6,0.0,7.3,0,0,layout_3b78b3f.rst
+top_timing_1,csi_top,3b78b3f,project timing checks on top_swap_2 (flat and clock PASS; model to flat FAIL: +20.5 ps SS / -12.3 ps TT / +13.0 ps FF),,,,4.6,0.0,7.3,,,layout_3b78b3f.rst

@@ -29,7 +29,7 @@ csi_top,excepted_endpoints,0
 csi_top,exceptions,2
 csi_top,hold_slack_ns,0.007311
 csi_top,period_ns,1
-csi_top,power_mw,180.832
+csi_top,power_mw,180.834
 csi_top,report_cycles_at_two_multipliers,20807
 csi_top,setup_slack_ns,0.000624
 csi_top,synth_cells,21860

@@ -18,7 +18,7 @@ routed on M2 to M5 with no violation. Drawn by `make tile-picture`.*
 
 <img src="doc/images/csi_top_final.png" width="800" alt="csi_top as handed off">
 
-*`csi_top` as handed off (run top_swap_1, RTL 3b78b3f): 744.4 x 177.9 um, the
+*`csi_top` as handed off (run top_swap_2, RTL 3b78b3f): 744.4 x 177.9 um, the
 eight tiles along the north edge with the keep-out between `u_tile_4` and
 `u_tile_5`, each tile's SRAM below it, the loader's bus register in the middle
 of the band, and east of the keep-out the selector, the quantizer with the
@@ -36,13 +36,18 @@ RTL-to-netlist comparison, which pairs a recoded state register wrongly (a
 `tool:` row; the project's `rtl-ctrl-proof` stands in for that block; tried
 again on 2026-12-28, build/signoff/tile_rtl_10, with the same 273 registers).
 
-The top (RTL 3b78b3f, top_swap_1, `runs/layout_3b78b3f.rst`) ends its whole
-sign-off run (top_signoff_2, signoff 1.6d) **SIGNOFF OPEN with 28 checks
+The top (RTL 3b78b3f, top_swap_2, `runs/layout_3b78b3f.rst`) ends its whole
+sign-off run (top_signoff_3, signoff 1.6d) **SIGNOFF OPEN with 28 checks
 passed and levels the only open check**, which waits on the tile's own OPEN
 run. Setup is met by 0.6 ps at SS and hold by 7.3 ps at SS and 7.5 ps at FF.
-Port skew is 40.5 ps against 50 ps and clock-pin slew 56.3 ps at TT against
+Port skew is 40.6 ps against 50 ps and clock-pin slew 56.3 ps at TT against
 60 ps. Routing, electrical, LVS, DRC and IR (1.32%) pass. The project's own
 physical checks pass but for the tile's utilization (61.3% against 58%).
+Flat timing across the hierarchy passes at every corner and mode (setup
++4.6 ps and hold +7.3 ps at SS), and so does the clock check (94.9 ps of
+skew at SS). The tile's Liberty views differ from flat timing by up to
++20.5 ps at SS, -12.3 ps at TT and +13.0 ps at FF (**miss** of the 10 ps
+target), on scan and chain pins.
 
 Since the RTL freeze, RTL changes carry a reason from a report or a failing
 test, named in their commit: the three defects of commit 6a044c9 (each with a
@@ -73,28 +78,28 @@ limits state.
 |---|---|---|---|
 | Subband time at two multipliers | 12,500 cycles | 9,945 (19,889 at `CMUL_COUNT` 1) | signoff bench, RTL 3b78b3f (the same on 6a044c9) |
 | Report time at two multipliers | 28,000 cycles | 20,807 (41,614 at `CMUL_COUNT` 1; 37,638 to 47,073 over the runs) | signoff bench, RTL 3b78b3f (the same on 6a044c9) |
-| Testbench runs | all pass | 10 of 10 pass at both levels; gate simulation passes all ten on the synthesized and final netlists of both levels (the tile from four starts) | signoff bench (RTL 3b78b3f), the whole runs tile_signoff_3 (RTL 6a044c9) and top_signoff_2 (RTL 3b78b3f) |
+| Testbench runs | all pass | 10 of 10 pass at both levels; gate simulation passes all ten on the synthesized and final netlists of both levels (the tile from four starts) | signoff bench (RTL 3b78b3f), the whole runs tile_signoff_3 (RTL 6a044c9) and top_signoff_3 (RTL 3b78b3f) |
 | Coverage | 90% of lines and branches | tile 100% and 100%, top 99.9% and 99.9% (exclusions in `doc/verification.rst`) | signoff coverage, RTL 6a044c9 (tile) and 3b78b3f (top) |
 | Mutants, whole design | 85% of 30, 70% of 20 control | 100% and 90% | signoff mutants of `csi_top`, RTL 3b78b3f |
 | Mutants, tile draw | 85% of 30, 70% of 20 control | 80% and 85% (**miss**, survivors unreachable at the ports with `CMUL_COUNT` 1) | whole signoff run of `csi_tile`, tile_signoff_3, RTL 6a044c9 |
 | Tile cells | about 26,000 | 40,430 synthesized, 42,478 routed, with `CMUL_COUNT` at its minimum of 1 | tile_synth_8, tile_route_4 |
-| Top logic cells | about 14,000 | 21,860 synthesized (20,643 logic cells), 27,531 placed in the hand-off | top_signoff_2 |
+| Top logic cells | about 14,000 | 21,860 synthesized (20,643 logic cells), 27,531 placed in the hand-off | top_signoff_3 |
 | Tile utilization | 58% | 58.2% placed, 61.3% routed before fill (**miss**) | tile_place_13, tile_route_4, project targets check |
 | Tile aspect | about 1.5:1 tall | die 80.514 x 119.61 um, core 78.354 x 117.45 um (1.49:1) | tile_route_2 |
 | Tile setup and hold, SS, TT, FF, both modes | no violation | setup +9.2 ps (chain output at SS), hold +6.5 ps (FF), func; shift setup +6.9 ns | tile_signoff_3 |
 | Tile clock insertion and skew | 350 ps, 80 ps | 222.6 to 263.0 ps mean at SS, spread 40.4 ps; sign-off port registers at 247 ps mean, port skew 19.6 ps at SS | tile_route_4, tile_signoff_3 |
 | Tile routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS pass | tile_signoff_3 |
 | Tile static IR drop | 0.5% | 0.25% (1.75 mV, VSS) at 10.75 mW | tile_signoff_3 |
-| Top setup at SS | no violation | +0.6 ps at sign-off (TT +123.6 ps, FF +181.9 ps; shift mode +6.90 ns); -35.2 ps on the hand-off before the swap stage (top_signoff_1) | whole signoff runs of `csi_top`, top_signoff_2 and top_signoff_1 |
-| Top hold | no violation | met at every corner and mode at sign-off: +7.3 ps at SS, +14.9 ps at TT, +7.5 ps at FF | top_signoff_2 |
-| Top clock insertion and skew | 595 ps, 100 ps | sign-off: clk's registers at 466.4 ps mean at SS, skew 92.5 ps, port skew 40.5 ps against 50 ps, clock-pin slew 56.3 ps at most at TT against 60 ps, the AXI registers' mean at 471.9 ps | top_signoff_2 |
-| Top outline | near 4:1 | die 744.444 x 177.930 um, core 740.124 x 173.61 um (4.18:1), 65.8% used after routing (27,531 cells, 4,104.4 um2) | top_signoff_2 |
+| Top setup at SS | no violation | +0.6 ps at sign-off (TT +123.6 ps, FF +178.1 ps; shift mode +6.90 ns); -35.2 ps on the hand-off before the swap stage (top_signoff_1); flat across the hierarchy +4.6 ps at SS, met at every corner and mode | whole signoff runs of `csi_top`, top_signoff_3 and top_signoff_1; project flat timing on top_swap_2 |
+| Top hold | no violation | met at every corner and mode at sign-off: +7.3 ps at SS, +14.9 ps at TT, +7.5 ps at FF; flat +7.3 ps at SS and +7.5 ps at FF | top_signoff_3; project flat timing on top_swap_2 |
+| Top clock insertion and skew | 595 ps, 100 ps | sign-off: clk's registers at 466.4 ps mean at SS, skew 87.6 ps, port skew 40.6 ps against 50 ps, clock-pin slew 56.3 ps at most at TT against 60 ps, the AXI registers' mean at 471.9 ps; flat across the hierarchy: 38,577 flip-flops, latency up to 548.9 ps, skew 94.9 ps at SS and 62.9 ps at FF (100.02 ps at SS on top_swap_1) | top_signoff_3; project clock check on top_swap_2 |
+| Top outline | near 4:1 | die 744.444 x 177.930 um, core 740.124 x 173.61 um (4.18:1), 65.8% used after routing (27,531 cells, 4,104.4 um2) | top_signoff_3 |
 | Top global route overflow | none | 0 after the route stage and after hold repair | top_route_23, top_repair_10 |
-| Channels between tiles | at most 10 um | 5.98 to 6.03 um | project targets check on top_swap_1 |
-| SLVT share | at most 32% of cells | tile 20.8% (8,826 of 42,478), top 18.6% (5,108 of 27,531) | project targets check on tile_route_4 and top_swap_1 |
-| Static IR drop, top and split | 1.5%, 2% in all | top 1.32% (9.24 mV), tile 0.25%, sum 1.57% | top_signoff_2, tile_signoff_3, project targets check |
-| Timing models within 10 ps of flat | 10 ps | not run at TT on any layout, and not run on the current RTL; on top_skew_1: worst +21.3 ps at SS (hold at `u_tile_7/scan_out[0]` and `[1]`) and -11.4 ps at FF, 36 checks over 10 ps in the four sessions of 6,942 (**miss**; top_fix_6 +11.9 ps, 32 over; top_eco_9 with the former views: +58.5 ps, 16,148 over) | project model-to-flat check (build/timing_v2s), `runs/top_views2_aa6592a.rst` |
-| Top routing, GDS, sign-off | clean | routed to GDS with 0 router and 0 DRC violations; routing, LVS, DRC, IR and electrical (worst slew 296.3 ps at SS against 320 ps) pass; whole run SIGNOFF OPEN with 28 passed, open only on levels (the tile's OPEN) | top_signoff_2, `runs/layout_3b78b3f.rst` |
+| Channels between tiles | at most 10 um | 5.98 to 6.03 um | project targets check on top_swap_2 |
+| SLVT share | at most 32% of cells | tile 20.8% (8,826 of 42,478), top 18.6% (5,109 of 27,531) | project targets check on tile_route_4 and top_swap_2 |
+| Static IR drop, top and split | 1.5%, 2% in all | top 1.32% (9.24 mV), tile 0.25%, sum 1.57% | top_signoff_3, tile_signoff_3, project targets check |
+| Timing models within 10 ps of flat | 10 ps | worst +20.5 ps at SS (hold at `u_tile_7/scan_out[1]`), -12.3 ps at TT (setup at `u_tile_7/scan_out[1]`), +13.0 ps at FF (hold at `u_tile_7/scan_out[1]`); 94 of 41,652 slacks over 10 ps, 86 of them at SS (**miss**) | project model-to-flat check on top_swap_2 (build/timing), `doc/timing_checks.rst` |
+| Top routing, GDS, sign-off | clean | routed to GDS with 0 router and 0 DRC violations; routing, LVS, DRC, IR and electrical (worst slew 296.3 ps at SS against 320 ps) pass; whole run SIGNOFF OPEN with 28 passed, open only on levels (the tile's OPEN) | top_signoff_3, `runs/layout_3b78b3f.rst` |
 
 The open items stand in `signoff/pending` with their figures, and the design
 review's status column gives the state of each finding.
