@@ -19,7 +19,7 @@ Hand-off files
 Make writes every file below under ``build/`` from a clean checkout, except
 the top's constraints, which are part of the checkout.
 ``make tile`` builds the tile to its GDS and views. ``make top-gds`` then
-builds the top through its ECO, fix and skew stages to its GDS. The top's stages
+builds the top through its ECO, fix, skew and swap stages to its GDS. The top's stages
 read the tile's views and GDS, so the tile must be built first.
 ``make signoff`` does both and runs sign-off and the project's checks on each
 level.

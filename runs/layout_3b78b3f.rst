@@ -196,8 +196,9 @@ and six at a time on two threads) ended FAIL on the model verdict alone:
 
 This is the first run of the model-to-flat check at TT. Of 41,652 compared
 slacks, 94 differ by more than 10 ps: 43 in each SS session and 2 in each TT
-and FF session, all on scan and chain pins. The views on top_swap_1 gave the
-same worst figures but +18.1 ps at SS and -11.0 ps at TT.
+and FF session, all on scan and chain pins. The run on top_swap_1, stopped
+before its last flat session, read +18.1 ps at SS, -11.0 ps at TT and
++13.0 ps at FF.
 
 ``scan-top`` passed on the final netlist of top_swap_2 (chains of 8,512
 flops through the tiles and of 2,264 and 2,265 in the top, all 38,577 scan
