@@ -451,13 +451,14 @@ The tiny-row subbands of ``small_rows`` sit on tiles 0 to 3, and these tiles
 also pass at all three values.
 
 Gate-level simulation (``gatesim``) passes at both levels from three random
-starts and all ones: the tile's whole sign-off run on RTL f00255d simulates
-its synthesized and final netlists, and ``signoff run --only gatesim`` of
-``csi_top`` simulates the routed top's netlist of top_route_9 with the tiles
-from their RTL (16 of 16 items). Before, the tiles' assertions fired there at
-the first edges, on random state that the reset pipeline shifted in ahead of
-the real reset (finding T5 of the design review); since commits 48caa9d to
-f00255d they start once ``reset_n`` has been low for eight cycles in a row.
+starts and all ones. The tile's whole sign-off run on RTL 6a044c9
+(tile_signoff_3) simulates its synthesized and final netlists in all ten
+runs, and the top's whole run on RTL 3b78b3f (top_signoff_3) simulates the
+top's synthesized and final netlists with the tiles from their RTL (20 of 20
+items). The tiles' assertions start once ``reset_n`` has been low for eight
+cycles in a row, since random state that the reset pipeline shifts in ahead
+of the real reset would fire them at the first edges (finding T5 of the
+design review).
 The tile's mutant check is in the section Mutants.
 
 The tile mutant ``mem_raddr`` above
