@@ -120,7 +120,7 @@ It compares the locked limits, runs the model's tests and the case check, the
 sign-off design, bench, coverage and mutant checks, synthesis of both levels,
 the tile's flow through global placement, `signoff run --early` on both levels
 and the floorplan and scan target check. A trial of it on a clean clone took
-953 s (commit ad2f022).
+871 s (commit 0858fee).
 
 `make signoff` rebuilds both levels from the checkout to GDS and their views,
 runs `signoff run` on each level, then the project's own checks (scan shift
